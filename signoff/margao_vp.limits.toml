@@ -131,3 +131,9 @@ max = 5
 [[goal]]
 figure = "bench_flush_latency_cycles"
 max = 4
+
+# Outline at RTL freeze
+# The frozen netlist at 52% utilization on a 1.5:1 outline gives 171.936 x 114.480 um (19,683 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 19700
