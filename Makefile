@@ -22,6 +22,7 @@ SYNTH_V := $(FLOW)/1_synth.v
 FLOORPLAN_ODB := $(FLOW)/2_floorplan.odb
 SCAN_ODB := $(FLOW)/3_1_scan.odb
 GP_ODB := $(FLOW)/3_3_place_gp.odb
+LEGAL_ODB := $(FLOW)/3_4_legal.odb
 PLACE_ODB := $(FLOW)/3_5_place.odb
 CTS_ODB := $(FLOW)/4_cts.odb
 ROUTE_ODB := $(FLOW)/5_1_route.odb
@@ -98,10 +99,12 @@ $(SCAN_ODB): $(STAMPS)/scan
 
 # Placement, scan stitch and repair
 $(STAMPS)/place: $(SCAN_ODB) FORCE
-	@$(STAMP) $@ $(SCAN_ODB) flow/place.tcl flow/scripts/timing_summary.py $(COMMON) $(SDC_FILES)
+	@$(STAMP) $@ $(SCAN_ODB) flow/place.tcl flow/mirror.tcl flow/scripts/timing_summary.py $(COMMON) $(SDC_FILES)
 
+# Mirroring reads the legalized database afresh, so that its result does not depend on the repair session
 $(GP_ODB) $(PLACE_ODB) &: $(STAMPS)/place
-	$(call run_stage,3_place,SCAN_ODB=$(SCAN_ODB) SDC=$(SDC) GP_ODB=$(GP_ODB) ODB=$(PLACE_ODB) $(OPENROAD) flow/place.tcl)
+	$(call run_stage,3_place,SCAN_ODB=$(SCAN_ODB) SDC=$(SDC) GP_ODB=$(GP_ODB) ODB=$(LEGAL_ODB) $(OPENROAD) flow/place.tcl)
+	$(call run_stage,3_5_mirror,LEGAL_ODB=$(LEGAL_ODB) SDC=$(SDC) ODB=$(PLACE_ODB) $(OPENROAD) flow/mirror.tcl)
 
 # Clock tree
 $(STAMPS)/cts: $(PLACE_ODB) FORCE

@@ -201,13 +201,9 @@ restrict_flavours 1
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 
 # Legalize
+# Mirroring follows in a session of its own: after the threaded repairs its choices between equal wire lengths
+# follow the order of objects in memory, and a flop came out mirrored one way in one run and the other way in the
+# next.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-
-# Report timing
-estimate_parasitics -placement
-report_timing_summary 3_5_place
-report_flavours 3_5_place
 write_db $::env(ODB)
-write_picture $reports/3_5_place.png
