@@ -59,6 +59,7 @@
       "+test=registers",
       "+test=bist",
       "+test=bist_fault +sram_fault",
+      "+test=bist_coupling +sram_fault=coupling",
       "+test=resets",
       "+test=resets_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=review",

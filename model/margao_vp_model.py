@@ -38,6 +38,35 @@ ERR_BIST_REFUSED = 16
 BIST_CYCLES = 769
 INIT_ROWS = 64
 
+# Macros in BIST_FAIL bit order
+MACROS = ("u_base_val0", "u_base_val1", "u_t1_val0", "u_t1_val1", "u_t2_val0", "u_t2_val1", "u_t3_val0",
+          "u_t3_val1", "u_t4_val0", "u_t4_val1", "u_t1_meta", "u_t2_meta", "u_t3_meta", "u_t4_meta")
+VALUE_MACROS = 10
+MARCH_ROWS = 128
+
+# March C- as the BIST runs it, each element a direction and its operations on one row
+MARCH_C_MINUS = (("up", ("w0",)), ("up", ("r0", "w1")), ("up", ("r1", "w0")), ("down", ("r0", "w1")),
+                 ("down", ("r1", "w0")), ("up", ("r0",)))
+
+# Faults of the macro simulation models in views/, selected by +sram_fault
+# A stuck fault is (macro, row, bit, value). A coupling fault is (macro, aggressor row, victim row, bit, trigger,
+# value): a write that gives the aggressor bit the trigger sets the victim bit to the value. The triggers are
+# "rise" (0 to 1), "fall" (1 to 0) and "keep0" (0 written over 0, which disturbs the victim although the aggressor
+# does not change). The views carry the same table.
+STUCK_FAULTS = tuple((macro, 9, 17, 1) for macro in range(10, 14))
+COUPLING_FAULTS = (
+    (0, 21, 20, 5, "rise", 0),
+    (1, 33, 32, 12, "rise", 1),
+    (2, 45, 44, 19, "fall", 0),
+    (3, 57, 56, 26, "fall", 1),
+    (4, 67, 68, 33, "rise", 0),
+    (5, 79, 80, 40, "rise", 1),
+    (6, 91, 92, 47, "fall", 0),
+    (7, 103, 104, 54, "fall", 1),
+    (8, 9, 8, 61, "keep0", 1),
+)
+TRIGGERS = {"rise": (0, 1), "fall": (1, 0), "keep0": (0, 0)}
+
 # Register port states on the cfg_clk side
 IDLE = 0
 WAIT = 1
@@ -94,6 +123,87 @@ def t_or(*args):
     return 0
 
 
+class MacroColumn:
+    """One bit column of a macro with its faults; reads and writes take 0 or 1."""
+
+    def __init__(self, rows, cells, stuck=(), coupling=()):
+        self.rows = rows
+        self.cells = list(cells)
+        self.stuck = dict(stuck)
+        self.coupling = tuple(coupling)
+
+    def read(self, row):
+        return self.stuck.get(row, self.cells[row])
+
+    def write(self, row, bit):
+        old = self.cells[row]
+        self.cells[row] = bit
+        for aggressor, victim, trigger, value in self.coupling:
+            if row == aggressor and TRIGGERS[trigger] == (old, bit):
+                self.cells[victim] = value
+
+
+def run_march(march, column):
+    """Play a march over a column and return the step of the first read that differs from a good memory."""
+    good = list(column.cells)
+    first = None
+    for element, (direction, operations) in enumerate(march):
+        for position in range(MARCH_ROWS):
+            row = position if direction == "up" else MARCH_ROWS - 1 - position
+            if row >= column.rows:
+                continue
+            for operation in operations:
+                bit = int(operation[1])
+                if operation[0] == "w":
+                    column.write(row, bit)
+                    good[row] = bit
+                elif first is None and column.read(row) != good[row]:
+                    first = element * MARCH_ROWS + position
+    return first
+
+
+def macro_faults(kind):
+    """Faults of each macro under +sram_fault=kind, as {macro: (bit, stuck cells, coupling faults)}."""
+    faults = {}
+    if kind == "stuck":
+        for macro, row, bit, value in STUCK_FAULTS:
+            faults[macro] = (bit, ((row, value),), ())
+    elif kind == "coupling":
+        for macro, aggressor, victim, bit, trigger, value in COUPLING_FAULTS:
+            faults[macro] = (bit, (), ((aggressor, victim, trigger, value),))
+    return faults
+
+
+def fault_rows(stuck, coupling):
+    rows = {row for row, _ in stuck}
+    for aggressor, victim, _, _ in coupling:
+        rows.update((aggressor, victim))
+    return sorted(rows)
+
+
+def march_outcomes(march, kind, cell_value):
+    """For each faulty macro, the first failing step and the end state of its fault cells, once for every start
+    of those cells that cell_value leaves open. cell_value(macro, row, bit) gives 0, 1 or None."""
+    outcomes = {}
+    for macro, (bit, stuck, coupling) in macro_faults(kind).items():
+        rows = MARCH_ROWS if macro < VALUE_MACROS else INIT_ROWS
+        involved = fault_rows(stuck, coupling)
+        known = {row: cell_value(macro, row, bit) for row in involved}
+        open_rows = [row for row in involved if known[row] is None]
+        results = []
+        for choice in range(1 << len(open_rows)):
+            cells = [0] * rows
+            for row in involved:
+                cells[row] = known[row]
+            for k, row in enumerate(open_rows):
+                cells[row] = (choice >> k) & 1
+            column = MacroColumn(rows, cells, stuck, coupling)
+            first = run_march(march, column)
+            results.append((first, {row: column.cells[row] for row in involved}))
+        outcomes[macro] = (bit, results)
+    return outcomes
+
+
 class Prediction:
     """A lookup after its table read, and later its validation queue entry."""
 
@@ -129,8 +239,12 @@ class MargaoVP:
         self.depth = vq_depth
         self.fill = fill
 
-        # With +sram_fault every metadata macro reads bit 17 of row 9 as 1, the confidence LSB of entry 37
-        self.sram_fault = sram_fault
+        # +sram_fault (or True) gives the stuck faults, +sram_fault=coupling the coupling faults
+        kinds = {False: None, None: None, True: "stuck", "stuck": "stuck", "coupling": "coupling"}
+        if sram_fault not in kinds:
+            raise ValueError("sram_fault must be False, True, 'stuck' or 'coupling'")
+        self.fault_kind = kinds[sram_fault]
+        self.bist_outcomes = {}
 
         # Macro contents at power-up, values[0] is the base table
         word = None if fill == "unknown" else MASK64
@@ -203,7 +317,7 @@ class MargaoVP:
         self.vflushes = 0
         self.commits = 0
         self.bist_done = 0
-        self.bist_fail = 0
+        self.bist_fail = [0] * len(MACROS)
         self.bist_cycle = None
         self.init_row = 0
         self.init_after_bist = False
@@ -358,9 +472,14 @@ class MargaoVP:
         if address == LFSR:
             return self.lfsr
         if address == BIST:
-            return (self._bist_busy() << 1) | (self.bist_done << 2) | (int(self.bist_fail != 0) << 3)
+            failed = t_or(*self.bist_fail)
+            if failed is None:
+                return None
+            return (self._bist_busy() << 1) | (self.bist_done << 2) | (failed << 3)
         if address == BIST_FAIL:
-            return self.bist_fail
+            if None in self.bist_fail:
+                return None
+            return sum(bit << macro for macro, bit in enumerate(self.bist_fail))
         if address == ERR:
             return self.err
         if address == STATUS:
@@ -475,7 +594,7 @@ class MargaoVP:
         # Land the table writes
         if landing is not None:
             for table, index, value in landing.values:
-                self.values[table][index] = value
+                self._write_value(table, index, value)
             for table, index, tag, confidence, useful in landing.meta:
                 if tag is not None:
                     self.tags[table][index] = tag
@@ -564,7 +683,8 @@ class MargaoVP:
                 if self.ctrl & (TRACK_EN | PRED_EN) == 0 and count == 0 and idle_before:
                     self.bist_cycle = 0
                     self.bist_done = 0
-                    self.bist_fail = 0
+                    self.bist_fail = [0] * len(MACROS)
+                    self.bist_outcomes = march_outcomes(MARCH_C_MINUS, self.fault_kind, self._cell_value)
                 else:
                     events |= ERR_BIST_REFUSED
             elif address == ERR:
@@ -631,7 +751,8 @@ class MargaoVP:
         if provider:
             value = self.values[provider][indices[provider - 1]]
             confidence = self.confidences[provider][indices[provider - 1]]
-            if self.sram_fault and indices[provider - 1] == 37 and confidence is not None:
+            # The stuck bit 17 of metadata row 9 is the confidence LSB of entry 37
+            if self.fault_kind == "stuck" and indices[provider - 1] == 37 and confidence is not None:
                 confidence |= 1
             base_equal = value is not None and value == base_value
         else:
@@ -711,8 +832,9 @@ class MargaoVP:
                 for table in self.values:
                     table[row] = word
                     table[row + 128] = word
+            self._update_bist_fail(cycle)
             if cycle == BIST_CYCLES - 1:
-                self.bist_fail = 0x3C00 if self.sram_fault else 0
+                self._leave_fault_cells()
                 self.bist_cycle = None
                 self.init_row = 0
                 self.init_after_bist = True
@@ -734,6 +856,56 @@ class MargaoVP:
                 self.init_after_bist = False
             else:
                 self.init_row = row + 1
+
+    # Faulty macro cells
+    def _cell_value(self, macro, row, bit):
+        if macro >= VALUE_MACROS:
+            return None
+        word = self.values[macro // 2][row + MARCH_ROWS * (macro % 2)]
+        return None if word is None else (word >> bit) & 1
+
+    def _set_cell(self, macro, row, bit, value):
+        table, index = macro // 2, row + MARCH_ROWS * (macro % 2)
+        word = self.values[table][index]
+        if word is not None and value is not None:
+            self.values[table][index] = (word & ~(1 << bit)) | (value << bit)
+        elif word is None or (word >> bit) & 1 != value:
+            self.values[table][index] = None
+
+    # A fail bit rises at the end of the cycle that compares the failing read, one cycle after the read
+    def _update_bist_fail(self, cycle):
+        for macro, (_, results) in self.bist_outcomes.items():
+            seen = {int(first is not None and first + 1 <= cycle) for first, _ in results}
+            self.bist_fail[macro] = seen.pop() if len(seen) == 1 else None
+
+    # Leave the fault cells of the value macros as the march left them
+    def _leave_fault_cells(self):
+        for macro, (bit, results) in self.bist_outcomes.items():
+            if macro >= VALUE_MACROS:
+                continue
+            for row in results[0][1]:
+                ends = {cells[row] for _, cells in results}
+                self._set_cell(macro, row, bit, ends.pop() if len(ends) == 1 else None)
+
+    # Write a value-table word through the coupling faults of its macro
+    def _write_value(self, table, index, value):
+        macro, row = 2 * table + index // MARCH_ROWS, index % MARCH_ROWS
+        faults = macro_faults(self.fault_kind).get(macro) if self.fault_kind == "coupling" else None
+        old = self.values[table][index]
+        self.values[table][index] = value
+        if faults is None:
+            return
+        bit, _, coupling = faults
+        for aggressor, victim, trigger, forced in coupling:
+            if row != aggressor:
+                continue
+            old_bit = None if old is None else (old >> bit) & 1
+            new_bit = None if value is None else (value >> bit) & 1
+            if old_bit is None or new_bit is None:
+                if self._cell_value(macro, victim, bit) != forced:
+                    self._set_cell(macro, victim, bit, None)
+            elif TRIGGERS[trigger] == (old_bit, new_bit):
+                self._set_cell(macro, victim, bit, forced)
 
     # Read-only views for bench bookkeeping
     def peek_queue(self):

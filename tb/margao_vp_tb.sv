@@ -4,7 +4,8 @@
 
 module margao_vp_tb;
 
-  localparam int QUEUE_SLOTS = 32;
+  localparam int QID_SLOTS = 32;
+  localparam int MIN_QUEUE_DEPTH = 24;
   localparam int MISMATCH_LIMIT = 20;
   localparam real EDGE_SKEW_NS = 0.05;
   localparam real CFG_PERIOD_NS = 10.0;
@@ -147,7 +148,9 @@ module margao_vp_tb;
   // Run settings and vectors
   real          period_ns = period_from_plusargs();
   string        test_name = "";
+  string        case_folder = "tests/cases";
   string        case_path = "";
+  int           queue_depth = 0;
   core_step_t   core_steps[$];
   cfg_step_t    cfg_steps[$];
   string        section_names[int];
@@ -159,10 +162,10 @@ module margao_vp_tb;
   string        current_section = "start";
 
   // Core model bookkeeping for the rule checks
-  bit           qid_given[QUEUE_SLOTS];
-  bit           qid_written[QUEUE_SLOTS];
-  longint       qid_wb_cycle[QUEUE_SLOTS];
-  bit           qid_counted[QUEUE_SLOTS];
+  bit           qid_given[QID_SLOTS];
+  bit           qid_written[QID_SLOTS];
+  longint       qid_wb_cycle[QID_SLOTS];
+  bit           qid_counted[QID_SLOTS];
   bit           last_commit_known = 1'b0;
   int           last_commit_qid = 0;
 
@@ -390,6 +393,10 @@ module margao_vp_tb;
       if ($fgets(line, fd) == 0) break;
       line_number++;
       split_tokens(line, tokens);
+      if (tokens.size() == 3 && tokens[0] == "#" && tokens[1] == "vq_depth") begin
+        queue_depth = tokens[2].atoi();
+        continue;
+      end
       if (tokens.size() == 0 || tokens[0].getc(0) == "#") continue;
       if (tokens[0] == "n") begin
         section_names[core_steps.size()] = tokens.size() > 1 ? tokens[1] : "unnamed";
@@ -420,6 +427,14 @@ module margao_vp_tb;
     end
     $fclose(fd);
     $display("bench: %s holds %0d clk cycles and %0d cfg_clk cycles", case_path, core_total, cfg_total);
+
+    // Size the queue checks from the header
+    if (queue_depth < MIN_QUEUE_DEPTH || queue_depth > QID_SLOTS) begin
+      $display("BENCH FAIL %s gives no queue depth from %0d to %0d", case_path, MIN_QUEUE_DEPTH, QID_SLOTS);
+      format_errors++;
+    end else begin
+      $display("bench: queue depth %0d", queue_depth);
+    end
   endtask
 
   task automatic wait_until(real target_ns);
@@ -489,7 +504,7 @@ module margao_vp_tb;
         report_rule(cycle, $sformatf("commit of queue entry %0d %0d cycles after its writeback", qid,
                                      cycle - qid_wb_cycle[qid]));
       end
-      if (last_commit_known && int'(qid) != (last_commit_qid + 1) % QUEUE_SLOTS) begin
+      if (last_commit_known && int'(qid) != (last_commit_qid + 1) % queue_depth) begin
         report_rule(cycle, $sformatf("commit of queue entry %0d after entry %0d", qid, last_commit_qid));
       end
     end
@@ -510,7 +525,7 @@ module margao_vp_tb;
   task automatic account_inputs(longint cycle, core_step_t step);
     bit double_wb = step.wb0_valid && step.wb1_valid;
     if (step.rst_low) begin
-      for (int q = 0; q < QUEUE_SLOTS; q++) begin
+      for (int q = 0; q < QID_SLOTS; q++) begin
         qid_given[q] = 1'b0;
         qid_written[q] = 1'b0;
         qid_counted[q] = 1'b0;
@@ -667,7 +682,7 @@ module margao_vp_tb;
   // Run
   initial begin
     string seed_text;
-    for (int q = 0; q < QUEUE_SLOTS; q++) begin
+    for (int q = 0; q < QID_SLOTS; q++) begin
       qid_given[q] = 1'b0;
       qid_written[q] = 1'b0;
       qid_wb_cycle[q] = 0;
@@ -677,9 +692,10 @@ module margao_vp_tb;
       $display("bench: no +test=NAME given");
       format_errors++;
     end else begin
-      case_path = {"tests/cases/", test_name, ".vec"};
+      void'($value$plusargs("cases=%s", case_folder));
+      case_path = {case_folder, "/", test_name, ".vec"};
       if ($value$plusargs("seed=%s", seed_text)) begin
-        case_path = {"tests/cases/", test_name, "_seed", seed_text, ".vec"};
+        case_path = {case_folder, "/", test_name, "_seed", seed_text, ".vec"};
       end
       load_vectors();
     end

@@ -17,11 +17,17 @@ module fakeregfile_64x64 (
 
   reg [63:0] mem [0:63];
   reg        fault;
+  string     fault_kind;
 
   // select fault injection
   // With +sram_fault, bit 17 of row 9 reads as 1 whatever was written, so BIST tests see a stuck-at-1 cell.
+  // +sram_fault=coupling arms the faults of the value macros instead.
   initial begin
-    fault = $test$plusargs("sram_fault") != 0;
+    if ($value$plusargs("sram_fault=%s", fault_kind)) begin
+      fault = fault_kind == "stuck";
+    end else begin
+      fault = $test$plusargs("sram_fault") != 0;
+    end
   end
 
   // read port

@@ -2,8 +2,9 @@
 
 import random
 
-from harness import Harness
-from hashing import pc_with_base, tags
+from core import Bit
+from harness import Harness, model_module
+from hashing import fold, indices, pc_with_base, tags
 from scenario import (BIST, BIST_FAIL, CTRL, CTRL_ALL, ERR, FPC, STATUS, TRACK_EN, PRED_EN, Scripted,
                       power_up, random_value, settle)
 
@@ -13,6 +14,7 @@ DONE = 0x4
 FAIL = 0x8
 BIST_RUN_CYCLES = 769 + 65
 METADATA_FAIL = 0x3C00
+STUCK_ENTRY = 37
 
 
 def start_refused(h, reason):
@@ -138,6 +140,78 @@ def build_fault(name, generator, description):
     h.read(BIST, expect=DONE | FAIL)
     h.read(BIST_FAIL, expect=METADATA_FAIL)
     h.read(ERR, expect=0)
+
+    # Train entry 37 of T4, whose stuck confidence bit skips 0, 2 and 4, and entry 5 in the same way, which
+    # must take all seven steps. An index bit that the hash inverts at every access would swap the two.
+    h.section("bist_fault_stuck_entry")
+    h.write(FPC, 0)
+    h.write(CTRL, TRACK_EN | PRED_EN)
+    program = Scripted()
+    h.core.program = program
+    for index, first_prediction in ((STUCK_ENTRY ^ 32, 8), (STUCK_ENTRY, 4)):
+        pc = pc_for_entry(h, program, index)
+        for lookup in range(1, first_prediction + 1):
+            before = h.core.stats["valid_cycles"]
+            program.lookup(pc, 0)
+            settle(h, program)
+            predicted = h.core.stats["valid_cycles"] > before
+            h.check(predicted == (lookup == first_prediction),
+                    "entry %d predicted %s lookup %d" % (index, "at" if predicted else "not at", lookup))
+    h.read(ERR, expect=0)
+    h.run(16)
+    return h.text()
+
+
+def pc_for_entry(h, program, index):
+    """A PC that hits the cleared entry index of T4 with tag 0, after the few outcome bits that this needs.
+
+    Bits k of the index fold and of the tag fold both take PC bits with k mod 4 fixed, so for each such class
+    the parities of index and tag must agree. The outcome bits move the history until they do."""
+    history, _ = h.model.peek_history()
+    for count in range(1, 7):
+        for bits in range(1 << count):
+            candidate = (history << count) | bits
+            wanted_index = indices(0, candidate)[3] ^ index
+            wanted_tag = tags(0, candidate)[3]
+            for middle in range(1 << 16):
+                pc = (middle << 12) | (fold(middle << 12, 48, 12) ^ wanted_tag)
+                if fold(pc, 48, 8) == wanted_index:
+                    break
+            else:
+                continue
+            program.push(bits=[Bit((bits >> k) & 1) for k in reversed(range(count))])
+            settle(h, program)
+            h.check(indices(pc, h.model.peek_history()[0])[3] == index, "the history is not the one planned")
+            return pc
+    raise ValueError("no history lets a PC hit entry %d with tag 0" % index)
+
+
+def build_coupling(name, generator, description):
+    h = Harness(name, generator, description, sram_fault="coupling")
+    faulty = sum(1 << fault[0] for fault in model_module().COUPLING_FAULTS)
+    power_up(h)
+
+    # The disturb fault of u_t4_val0 needs a zero aggressor at the start, so the first result depends on the
+    # power-up contents and is not compared.
+    h.section("bist_coupling_first")
+    h.write(CTRL, 0)
+    h.write(BIST, START)
+    h.read(BIST_FAIL, expect=0)
+    h.run(BIST_RUN_CYCLES)
+    h.read(BIST, expect=DONE | FAIL)
+    h.check(h.read(BIST_FAIL) is None, "the first result does not depend on the power-up contents")
+
+    # Follow the fail bits as the second march finds the faults, from the contents that the first one left
+    h.section("bist_coupling_again")
+    h.write(BIST, START)
+    polls = 0
+    while h.read(BIST) & DONE == 0:
+        h.read(BIST_FAIL)
+        polls += 1
+        h.check(polls < 40, "BIST did not finish")
+    h.read(BIST, expect=DONE | FAIL)
+    h.read(BIST_FAIL, expect=faulty)
+    h.read(ERR, expect=0)
     h.run(16)
     return h.text()
 
@@ -145,4 +219,6 @@ def build_fault(name, generator, description):
 CASES = {
     "bist": ("BIST refusal, a passing run and the tables it leaves", build_good),
     "bist_fault": ("BIST with a stuck bit in the four metadata macros (run with +sram_fault)", build_fault),
+    "bist_coupling": ("BIST with a coupling fault in nine value macros (run with +sram_fault=coupling)",
+                      build_coupling),
 }

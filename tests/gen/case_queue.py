@@ -66,7 +66,7 @@ def build(name, generator, description):
         program.lookup(pc, value ^ 0x0123456789ABCDEF)
     h.run_until(lambda: h.core.drained() and program.empty(), 3000, "value flush chain")
     flushes = h.core.stats["value_flushes"] - flushes
-    h.check(flushes > 32, "only %d value flushes in the chain" % flushes)
+    h.check(flushes > VQ_DEPTH, "only %d value flushes in the chain" % flushes)
     h.read(VFLUSHES, expect=h.core.stats["vfl_cycles"])
 
     # Tracking still works after the flushes
@@ -82,4 +82,4 @@ def build(name, generator, description):
     return h.text()
 
 
-CASES = {"queue": ("queue full and wrapping, and more than 32 value flushes", build)}
+CASES = {"queue": ("queue full and wrapping, and more value flushes than queue entries", build)}

@@ -2,14 +2,14 @@
 
 import random
 
-from harness import Harness
+from harness import Harness, VQ_DEPTH
 from hashing import pc_with_base
 from scenario import (BIST, BIST_FAIL, COMMITS, CTRL, CTRL_ALL, ERR, FPC, ID, LFSR, LOOKUPS, PREDICTIONS,
                       PRED_EN, STATUS, TRACK_EN, VFLUSHES, VQ_DEPTH_REG, Scripted, power_up, random_value,
                       settle)
 
 RESET_VALUES = {ID: 0x4D560001, CTRL: 0x7, FPC: 0x0016C920, LFSR: 0xACE1, BIST: 0, BIST_FAIL: 0, ERR: 0,
-                STATUS: 0, LOOKUPS: 0, PREDICTIONS: 0, VFLUSHES: 0, COMMITS: 0, VQ_DEPTH_REG: 32}
+                STATUS: 0, LOOKUPS: 0, PREDICTIONS: 0, VFLUSHES: 0, COMMITS: 0, VQ_DEPTH_REG: VQ_DEPTH}
 WRITABLE = {CTRL: 0x7, FPC: 0x1FFFFF, LFSR: 0xFFFF, LOOKUPS: 0xFFFFFFFF, PREDICTIONS: 0xFFFFFFFF,
             VFLUSHES: 0xFFFFFFFF, COMMITS: 0xFFFFFFFF}
 UNMAPPED = (0x0D, 0x0E, 0x0F, 0x10, 0x1F, 0x3F, 0x40, 0x7F, 0x80, 0xAA, 0xFE, 0xFF)
@@ -251,7 +251,12 @@ def build(name, generator, description):
         one_clear = 0xFF ^ (1 << bit)
         patterns.append(0x00FF00FF | one_clear << 8)
         patterns.append(0x0000FFFF | one_clear << 16)
-    batches = [2] * len(patterns) + [24, 24, 24, 24, 24, 9]
+    # The long batches add up to 129 flushes, each batch short enough to be in flight at once
+    batches = [2] * len(patterns)
+    left = 129
+    while left:
+        batches.append(min(24, VQ_DEPTH - 1, left))
+        left -= batches[-1]
     bases = rng.sample([base for base in range(256) if base != 0x33], 1 + len(batches))
     pcs = [pc_with_base(base, rng.getrandbits(48)) for base in bases]
     values = [random_value(rng) for _ in pcs]

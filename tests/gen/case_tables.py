@@ -3,7 +3,7 @@
 import random
 
 from case_workload import history_of
-from harness import Harness
+from harness import Harness, VQ_DEPTH
 from hashing import HISTORY_LENGTHS, base_index, fold, indices, pc_with_base, tags
 from scenario import (ALLOC_EN, CTRL, CTRL_ALL, ERR, FPC, PRED_EN, STATUS, TRACK_EN, Scripted, power_up,
                       random_value, settle)
@@ -397,11 +397,12 @@ def alias_readers(h, rng, program, pcs, values, bases, table, stages, lag):
     h.core.commit_enabled = lambda n: h.core.head() is not None and h.core.head().cycle <= n - burst_lag
     pool = ready[6:]
     queued = []
-    for first, size in ((0, 11), (11, 11), (22, 10)):
+    sizes = [VQ_DEPTH // 3 + (burst < VQ_DEPTH % 3) for burst in range(3)]
+    for first, size in zip((0, sizes[0], sizes[0] + sizes[1]), sizes):
         history, chosen = alias_choice(pcs, pool, size, avoid)
         pool = [i for i in pool if i not in chosen]
         tail = h.model.peek_queue_pointers()["tail"]
-        for _ in range((first - size - tail) % 32):
+        for _ in range((first - size - tail) % VQ_DEPTH):
             program.lookup(padding, 0)
         resetters = [program.lookup(pcs[i], random_value(rng)) for i in chosen]
         bits = [Bit(history >> position & 1) for position in reversed(range(16))]

@@ -3,29 +3,24 @@
 
 import argparse
 import difflib
+import importlib
 import os
 import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import harness  # noqa: E402
 from harness import ROOT, BenchError  # noqa: E402
-import case_workload  # noqa: E402
-import case_random  # noqa: E402
-import case_queue  # noqa: E402
-import case_registers  # noqa: E402
-import case_bist  # noqa: E402
-import case_resets  # noqa: E402
-import case_review  # noqa: E402
-import case_tables  # noqa: E402
 
-MODULES = [case_workload, case_random, case_queue, case_registers, case_bist, case_resets,
-           case_review, case_tables]
+MODULES = ["case_workload", "case_random", "case_queue", "case_registers", "case_bist", "case_resets",
+           "case_review", "case_tables"]
 
 
+# Import the cases after the queue depth is set, since they read it at import
 def all_cases():
     cases = {}
-    for module in MODULES:
+    for module in map(importlib.import_module, MODULES):
         for name, entry in module.CASES.items():
             cases[name] = (module.__name__ + ".py",) + tuple(entry)
     return cases
@@ -34,13 +29,22 @@ def all_cases():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="regenerate into build/bench/cases and compare")
+    parser.add_argument("--top", default=harness.RTL_TOP, help="RTL top whose VQ_DEPTH default the vectors take")
+    parser.add_argument("--out", help="folder for the vector files (default: tests/cases)")
     parser.add_argument("names", nargs="*", help="cases to make (default: all)")
     args = parser.parse_args()
+    if args.check and args.out:
+        sys.exit("--check compares with tests/cases and takes no --out")
 
+    try:
+        harness.VQ_DEPTH = harness.design_depth(args.top)
+    except BenchError as error:
+        sys.exit("make_cases: %s" % error)
+    print("make_cases: queue depth %d from %s" % (harness.VQ_DEPTH, args.top), flush=True)
     cases = all_cases()
     names = args.names or list(cases)
     committed = os.path.join(ROOT, "tests", "cases")
-    target = os.path.join(ROOT, "build", "bench", "cases") if args.check else committed
+    target = os.path.join(ROOT, "build", "bench", "cases") if args.check else args.out or committed
     os.makedirs(target, exist_ok=True)
     stale = []
     for name in names:
