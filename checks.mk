@@ -7,7 +7,8 @@ SCAN_STATE ?=
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 MACRO_LIBS = build/views/fakeregfile_128x64.lib build/views/fakeregfile_64x64.lib
 
-.PHONY: views signoff-quick early check-floorplan check-utilization checks ci handoff signoff
+.PHONY: views signoff-quick early check-floorplan check-utilization checks check-depth check-march \
+  check-march-variants ci handoff signoff margins drc-windows picture
 
 # Run-time macro Liberty
 views: $(MACRO_LIBS)
@@ -32,19 +33,37 @@ check-utilization: $(FLOORPLAN_ODB) $(PLACED_ODB)
 
 checks: check-floorplan check-utilization
 
+# Bench at the smallest queue depth that the specification accepts
+check-depth:
+	python3 tests/depth/run_depth.py --work build/depth
+
+# March C- against the macro models' faults, and the wrong marches on the RTL
+check-march:
+	python3 tests/bist/march_faults.py
+
+check-march-variants:
+	python3 tests/bist/march_variants.py --work build/bist/variants
+
 # Continuous integration
-ci: signoff-quick early checks
+ci: signoff-quick early checks check-depth check-march
 
 # Hand-off views
 HANDOFF ?= build/handoff
 HANDOFF_ODB ?= $(FINAL_ODB)
 HANDOFF_GDS ?= $(FLOW)/6_final.gds
 HANDOFF_LOGS ?= build/views_out/logs
+HANDOFF_PLACE_LOG ?= $(LOGS)/3_place.log
+HANDOFF_BUMPS ?= signoff/margao_vp.bumps.toml
 SIGNOFF_OUT ?= build/signoff/margao_vp
-HANDOFF_SDC := $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF)/$(mode)_$(corner).sdc))
 HANDOFF_LAYOUT := $(HANDOFF)/margao_vp.v $(HANDOFF)/margao_vp.lef $(HANDOFF)/margao_vp.spef
 HANDOFF_LIBERTY := $(HANDOFF)/margao_vp_SS.lib $(HANDOFF)/margao_vp_FF.lib
+HANDOFF_SCAN := $(HANDOFF)/scan/chains.tsv $(HANDOFF)/scan/order.txt
+HANDOFF_CELLS := $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT,$(HANDOFF)/lib/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+HANDOFF_MACROS := $(patsubst build/views/%,$(HANDOFF)/lib/%,$(MACRO_LIBS))
 VIEWS_SESSION = ODB=$(HANDOFF_ODB) OUT=$(HANDOFF) openroad -exit -no_init flow/views.tcl
+TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+READBACK = $(HANDOFF_LOGS)/readback
 
 # Run one view session with its log
 define run_view
@@ -56,9 +75,49 @@ define run_view
 	@echo "handoff: $(1) done"
 endef
 
+# Read one view back in the tool that consumes it, and print what it found
+define read_back
+	@echo "handoff: $(1) started"
+	@if ! $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1; then \
+	  tail -n 30 $(HANDOFF_LOGS)/$(1).log; echo "handoff: $(1) failed, see $(HANDOFF_LOGS)/$(1).log"; exit 1; \
+	fi
+	@grep "^readback: " $(HANDOFF_LOGS)/$(1).log
+endef
+
+# The Liberty that times the netlist at one corner: the kit's cells, the hand-off's SEQ copies, then the macros
+corner_liberty = "$$(ls $(FLOW)/lib/asap7sc7p5t_*_$(1)_nldm_*.lib | grep -v _SEQ_) \
+  $(filter %_$(1)_nldm_220123.lib,$(HANDOFF_CELLS)) $(HANDOFF_MACROS)"
+
 handoff: $(HANDOFF)/margao_vp.gds $(HANDOFF_LAYOUT) $(HANDOFF_LIBERTY) $(HANDOFF_SDC) $(HANDOFF)/margao_vp.pins \
-  $(HANDOFF)/ir/figures.json
-	@ls -l $(HANDOFF) $(HANDOFF)/ir
+  $(HANDOFF_SCAN) $(HANDOFF)/ir/figures.json $(HANDOFF_CELLS) $(HANDOFF_MACROS) | $(LIBERTY)
+	@rm -rf $(READBACK) && mkdir -p $(READBACK)
+	$(call read_back,readback_func_SS,LABEL=func_SS WORK=$(READBACK) LIBERTY=$(call corner_liberty,SS) \
+	  NETLIST=$(HANDOFF)/margao_vp.v SPEF=$(HANDOFF)/margao_vp.spef SDC=$(HANDOFF)/func_SS.sdc \
+	  sta -no_splash -threads 4 -exit scripts/readback_timing.tcl)
+	$(call read_back,readback_func_FF,LABEL=func_FF WORK=$(READBACK) LIBERTY=$(call corner_liberty,FF) \
+	  NETLIST=$(HANDOFF)/margao_vp.v SPEF=$(HANDOFF)/margao_vp.spef SDC=$(HANDOFF)/func_FF.sdc \
+	  sta -no_splash -threads 4 -exit scripts/readback_timing.tcl)
+	$(call read_back,readback_shift_SS,LABEL=shift_SS WORK=$(READBACK) LIBERTY=$(call corner_liberty,SS) \
+	  NETLIST=$(HANDOFF)/margao_vp.v SPEF=$(HANDOFF)/margao_vp.spef SDC=$(HANDOFF)/shift_SS.sdc \
+	  sta -no_splash -threads 4 -exit scripts/readback_timing.tcl)
+	$(call read_back,readback_shift_FF,LABEL=shift_FF WORK=$(READBACK) LIBERTY=$(call corner_liberty,FF) \
+	  NETLIST=$(HANDOFF)/margao_vp.v SPEF=$(HANDOFF)/margao_vp.spef SDC=$(HANDOFF)/shift_FF.sdc \
+	  sta -no_splash -threads 4 -exit scripts/readback_timing.tcl)
+	$(call read_back,readback_liberty_SS,LABEL=liberty_SS WORK=$(READBACK) LIB=$(HANDOFF)/margao_vp_SS.lib \
+	  sta -no_splash -exit scripts/readback_liberty.tcl)
+	$(call read_back,readback_liberty_FF,LABEL=liberty_FF WORK=$(READBACK) LIB=$(HANDOFF)/margao_vp_FF.lib \
+	  sta -no_splash -exit scripts/readback_liberty.tcl)
+	$(call read_back,readback_lef,LABEL=lef WORK=$(READBACK) TECH_LEF=$(TECH_LEF) LEF=$(HANDOFF)/margao_vp.lef \
+	  openroad -no_init -no_splash -exit scripts/readback_lef.tcl)
+	$(call read_back,readback_gds,$(PYTHON_EXE) scripts/readback_gds.py $(HANDOFF)/margao_vp.gds $(HANDOFF)/margao_vp.lef)
+	@for view in lef liberty_SS liberty_FF; do \
+	  if ! cmp -s $(READBACK)/netlist_ports.txt $(READBACK)/$${view}_ports.txt; then \
+	    diff $(READBACK)/netlist_ports.txt $(READBACK)/$${view}_ports.txt | head -n 10; \
+	    echo "handoff: the ports of $$view differ from the netlist's"; exit 1; \
+	  fi; \
+	done
+	@echo "handoff: the netlist, LEF and both Liberty models have the same $$(wc -l < $(READBACK)/netlist_ports.txt) ports"
+	@ls -l $(HANDOFF) $(HANDOFF)/lib $(HANDOFF)/scan $(HANDOFF)/ir
 
 $(HANDOFF)/margao_vp.gds: $(HANDOFF_GDS)
 	@mkdir -p $(HANDOFF)
@@ -77,13 +136,43 @@ $(HANDOFF)/margao_vp_%.lib: $(HANDOFF)/margao_vp.spef $(HANDOFF_ODB) flow/views.
 	$(call run_view,liberty_$*,VIEW=liberty CORNER=$* SPEF=$< $(VIEWS_SESSION))
 	@if [ ! -s $@ ]; then echo "handoff: $@ was not written"; exit 1; fi
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(HANDOFF)
+# Liberty to time the netlist with
+# The kit's clock gates drop their passing arc when scan_en is held at 1, so the SEQ files get copies without that
+# condition. The macros' run-time copies go along.
+$(HANDOFF_CELLS) &: scripts/handoff_cell_liberty.py | $(LIBERTY)
+	$(call run_view,cell_liberty,python3 scripts/handoff_cell_liberty.py \
+	  $(patsubst $(HANDOFF)/lib/%,$(FLOW)/lib/%,$(HANDOFF_CELLS)) --out $(HANDOFF)/lib)
+
+$(HANDOFF_MACROS): $(HANDOFF)/lib/%: build/views/%
+	@mkdir -p $(HANDOFF)/lib
 	cp $< $@
+
+# Constraints with the clock arrival resolved, one mode and corner a session
+# The committed SDCs take the arrival from sign-off's own helper, which a core-level timer does not have.
+$(HANDOFF_SDC): $(HANDOFF)/%.sdc: $(HANDOFF)/margao_vp.spef $(HANDOFF_ODB) scripts/handoff_sdc.tcl constraints/func.sdc \
+  constraints/shift.sdc $(HANDOFF_CELLS) $(HANDOFF_MACROS) | $(LIBERTY)
+	$(call run_view,sdc_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) ODB=$(HANDOFF_ODB) \
+	  SPEF=$< OUT=$@ LIBERTY=$(call corner_liberty,$(word 2,$(subst _, ,$*))) \
+	  openroad -exit -no_init scripts/handoff_sdc.tcl)
+	@grep "^handoff_sdc: .* counts from" $(HANDOFF_LOGS)/sdc_$*.log
 
 $(HANDOFF)/margao_vp.pins: flow/margao_vp.pins
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+
+# Scan chain table, held to the scan check's own trace and shift of the hand-off netlist
+# The table is written aside and copied only after the check, so that a failed check leaves no table behind.
+$(HANDOFF_SCAN) &: $(HANDOFF_ODB) $(HANDOFF)/margao_vp.v $(HANDOFF_PLACE_LOG) scripts/scan_chains.py scripts/check_scan.py
+	@rm -rf $(HANDOFF_LOGS)/scan && mkdir -p $(HANDOFF_LOGS)/scan
+	$(call run_view,scan_table,openroad -python -no_splash -exit scripts/scan_chains.py table $(HANDOFF_ODB) \
+	  --table $(HANDOFF_LOGS)/scan/chains.tsv --order $(HANDOFF_LOGS)/scan/order.txt)
+	$(call run_view,scan_check,python3 scripts/check_scan.py $(HANDOFF)/margao_vp.v \
+	  --listing $(HANDOFF_LOGS)/scan/order.txt --flow-log $(HANDOFF_PLACE_LOG) --work $(HANDOFF_LOGS)/scan/work)
+	$(call run_view,scan_compare,python3 scripts/scan_chains.py compare $(HANDOFF_LOGS)/scan/chains.tsv \
+	  $(HANDOFF_LOGS)/scan_check.log)
+	@tail -n 1 $(HANDOFF_LOGS)/scan_compare.log
+	@mkdir -p $(HANDOFF)/scan
+	cp $(HANDOFF_LOGS)/scan/chains.tsv $(HANDOFF_LOGS)/scan/order.txt $(HANDOFF)/scan/
 
 # Static drop from the last full sign-off run
 # The run must have read this very database, or its drop belongs to another layout.
@@ -99,8 +188,12 @@ $(HANDOFF)/ir/figures.json: FORCE
 	digest = hashlib.sha256(open(odb, "rb").read()).hexdigest(); \
 	report["inputs"].get(odb) == digest or sys.exit(f"handoff: the sign-off run did not read this {odb}"); \
 	json.dump({"verdict": report["verdict"], "database": odb, "sha256": digest, "ir": ir}, open(sys.argv[2], "w"), indent=1); \
-	print("handoff: ir", ir["status"], ir["figures"])' $(SIGNOFF_OUT)/report.json $@ $(HANDOFF_ODB)
+	print("handoff: ir", ir["status"], ir["figures"])' $(SIGNOFF_OUT)/report.json $@.new $(HANDOFF_ODB)
 	cp -r $(SIGNOFF_OUT)/ir/. $(HANDOFF)/ir/
+	$(call run_view,ir_summary,python3 scripts/ir_summary.py --signoff $(SIGNOFF_OUT) --database $(HANDOFF_ODB) \
+	  --bumps $(HANDOFF_BUMPS) --summary $(HANDOFF)/ir/summary.rst --picture $(HANDOFF)/ir/drop_map.png)
+	@tail -n 4 $(HANDOFF_LOGS)/ir_summary.log
+	@mv $@.new $@
 
 # Full sign-off
 # The flow is rebuilt first. Every check then runs even after a failure, and the table at the end gives each
@@ -153,3 +246,18 @@ define signoff_summary
 	done; \
 	echo "signoff: overall $$overall"; [ $$overall != FAIL ]
 endef
+
+# Margins by path class, from the timing inputs of the last full sign-off run
+MARGINS_RUN ?= the last full sign-off
+margins:
+	python3 scripts/path_margins.py --signoff-out $(SIGNOFF_OUT) --work build/margins --rst build/margins/margins.rst \
+	  --title "$(MARGINS_RUN)"
+
+# Windows that sign-off's drc draws have covered, over the runs named in DRC_RUNS
+DRC_RUNS ?= $(SIGNOFF_OUT)
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --gds $(FLOW)/6_final.gds --json build/margins/drc_windows.json
+
+# Layout picture for the records
+picture:
+	ODB=$(FINAL_ODB) OUT=build/margins/margao_vp_routed.jpg openroad -exit -no_init -no_splash scripts/layout_picture.tcl

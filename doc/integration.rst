@@ -7,23 +7,104 @@ of the 16 cores. This page lists what you need to place it, connect it and time 
 Views
 -----
 
-``make handoff`` builds the hand-off views from a clean checkout into ``build/handoff/``.
+``make handoff`` builds the hand-off views from the final database into ``build/handoff/``. ``HANDOFF`` names
+another folder, and ``HANDOFF_ODB``, ``HANDOFF_GDS`` and ``SIGNOFF_OUT`` name another layout and the sign-off run
+that read it. Every generated file names its generator and the database on its first line.
 
-================= ==========================================================================
-View              Use
-================= ==========================================================================
-GDS               Layout, streamed with the platform's layer map
-LEF               Abstract with pins, obstructions on M1 to M7 and the M8 and M9 supply mesh
-Liberty           Timing models at SS (0.63 V, 100 C) and FF, each written in its own session
-Netlist           Final gate netlist with scan
-SPEF              Parasitics of the final layout
-SDC               ``constraints/func.sdc`` and ``constraints/shift.sdc``
-Pin order         ``flow/margao_vp.pins``
-IR report         Static drop at the peak workload
-================= ==========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - File
+     - Contents
+     - Written by
+   * - ``margao_vp.gds``
+     - Layout, streamed with the platform's layer map
+     - The flow's final stage
+   * - ``margao_vp.lef``
+     - Abstract with pins, obstructions on M1 to M7 and the M8 and M9 mesh as the ``VDD`` and ``VSS`` pins
+     - ``flow/views.tcl``
+   * - ``margao_vp.v``
+     - Final gate netlist with scan, without fill and taps
+     - ``flow/views.tcl``
+   * - ``margao_vp.spef``
+     - Parasitics of the final layout, from the platform's rules
+     - ``flow/views.tcl``
+   * - ``margao_vp_SS.lib``, ``margao_vp_FF.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF, each written in its own session
+     - ``flow/views.tcl``
+   * - ``func_SS.sdc``, ``func_FF.sdc``, ``shift_SS.sdc``, ``shift_FF.sdc``
+     - Block constraints for each mode and corner
+     - ``scripts/handoff_sdc.tcl``
+   * - ``lib/``
+     - Liberty that the netlist is timed with, beside the kit's own
+     - ``scripts/handoff_cell_liberty.py``
+   * - ``margao_vp.pins``
+     - Pin order
+     - ``flow/margao_vp.pins``
+   * - ``scan/``
+     - Scan chain table and shift order
+     - ``scripts/scan_chains.py``
+   * - ``ir/``
+     - Static drop at the peak workload, with a summary and a map
+     - Sign-off, ``scripts/ir_summary.py``
 
 Timing and power figures that rest on the SRAM macros' Liberty are estimates, because the kit gives these
 macros a typical view only. Sign-off times them at every corner on that view with a 10% derate.
+
+The models give ``scan_en`` setup and hold arcs against both clocks. They are written with ``scan_en`` released
+from its functional tie-off, because a pin held by case analysis gets no arc and your timer would leave it
+unconstrained.
+
+Read-back
+~~~~~~~~~
+
+``make handoff`` reads every view back once in the tool that consumes it, and fails if one does not load or
+misses its check. The netlist, the LEF and both models must also have the same ports.
+
+============================ ========================================= ==================================================
+View                         Tool                                      Check
+============================ ========================================= ==================================================
+LEF                          OpenROAD, with the kit's technology LEF   Macro of class BLOCK with a size, a shape on every
+                                                                       pin, and ``VDD`` and ``VSS``
+Liberty                      OpenSTA                                   A timing arc on every signal port
+Netlist, SPEF and SDC        OpenSTA, each mode and corner alone       Each reads without a warning, every net with a load
+                                                                       is annotated, ``check_setup`` is clean, and
+                                                                       ``report_checks`` gives a setup and a hold slack
+GDS                          KLayout                                   One top cell, whose bounding box equals the LEF's
+                                                                       ``SIZE``
+============================ ========================================= ==================================================
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints count each port budget from the mean clock arrival at the registers, and take it at
+run time from a helper of the sign-off tool, which your timer does not have. The hand-off SDCs are the same
+constraints with that arrival resolved for this layout to a fixed ``-reference_pin``: the register clock pin
+nearest the mean at that corner, which is the pin that sign-off timed against. A reference pin is exact, since
+the timer counts from the pin's own early and late arrival, as sign-off did. A number would give the mean alone.
+The nearest register differs between SS and FF, so there is one SDC for each mode and corner. Each also
+propagates the clocks, because the netlist holds the built tree.
+
+The SDCs are in picoseconds, the unit of the kit's Liberty, so read a kit file first. At SS, for example:
+
+.. code-block:: tcl
+
+   set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+   foreach lib [glob $kit/asap7sc7p5t_*_SS_nldm_*.lib*] {
+     if {![string match *_SEQ_* $lib]} { read_liberty $lib }
+   }
+   foreach lib [glob handoff/lib/asap7sc7p5t_SEQ_*_SS_*.lib handoff/lib/fakeregfile_*.lib] { read_liberty $lib }
+   read_verilog handoff/margao_vp.v
+   link_design margao_vp
+   read_spef handoff/margao_vp.spef
+   read_sdc handoff/func_SS.sdc
+
+Take the SEQ files from ``lib/``, not from the kit. The kit's clock gates (``ICG*``) make their falling
+``CLK`` to ``GCLK`` arc conditional on ``ENA + !ENA * SE``, and OpenSTA drops that arc when ``scan_en`` is held
+at 1. In shift mode every gated clock then stops at its gate, and thousands of endpoints are left unclocked. The
+copies in ``lib/`` differ from the kit's only by that condition. ``lib/`` also holds the macros' run-time
+Liberty, which keeps the kit's timing and drops its power.
 
 Placement and pins
 ------------------
@@ -45,6 +126,20 @@ bump feeds its own rail's M9 straps within 8 um of its centre. Check this agains
 redistribution layout before you sign off the core. The limit is 2.4% at the peak workload power, which is the
 specification's 3% at 1.25 times that power.
 
+The IR report in ``ir/`` is the output of the sign-off run that read the hand-off database, and ``make handoff``
+refuses a run that read another. ``ir/summary.rst`` gives the power of cells and macros at the peak workload, the
+bumps with their feed points, and the worst drop of each rail with the node where it lies. ``ir/drop_map.png``
+draws the drop of each rail over the block with the bumps marked. ``figures.json`` holds the verdict and the ir
+check of that run with the digest of the database, and the other files are the run's own.
+
+=================== =====================================
+File                Contents
+=================== =====================================
+``NET.voltage.csv`` Voltage at every cell supply pin
+``NET.current.csv`` Current in every segment of the grid
+``NET.log``         Solver log with its IR and EM reports
+=================== =====================================
+
 Clocks and resets
 -----------------
 
@@ -58,5 +153,27 @@ Test
 ----
 
 Tie ``scan_en`` low in functional mode. The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
-to 14 are on ``clk`` and chain 15 on ``cfg_clk``. Shift both clocks at 10 ns with ``scan_en`` high. The
-chain lengths and inversion parities are in the flow's placement log and in the scan check report.
+to 14 are on ``clk`` and chain 15 on ``cfg_clk``. Shift both clocks at 10 ns with ``scan_en`` high.
+
+``scan/chains.tsv`` has one row for each chain, traced in the final database.
+
+============= =====================================================================
+Column        Meaning
+============= =====================================================================
+``chain``     Chain number, the index of its scan pins
+``clock``     Clock port of every flop on the chain
+``scan_in``   Scan input port
+``scan_out``  Scan output port
+``length``    Number of flops
+``inverters`` Inverters between the flops
+``parity``    1 where ``scan_out`` gives the complement of the bit shifted in
+``first``     Flop next to ``scan_in``
+``last``      Flop that drives ``scan_out``
+============= =====================================================================
+
+Every flop is an ``SDFH``, which has only the inverting output ``QN``, so each flop inverts its scan bit. With no
+inverter on the chain, the parity is the length modulo 2, and the flop in position p (counted from 1 at
+``scan_in``) holds the bit shifted in, inverted p - 1 times. ``scan/order.txt`` lists every flop as its chain and
+instance name, in shift order from ``scan_in`` to ``scan_out``. ``make handoff`` holds the table to
+``scripts/check_scan.py``, which traces the hand-off netlist again, compares the order and shifts a pattern
+through every chain in simulation.

@@ -55,6 +55,11 @@ if {$::env(VIEW) eq "layout"} {
   set ::clock_tree_built 1
   read_sdc constraints/views.sdc
 
+  # Release scan_en from its functional tie-off
+  # Held at 0, scan_en gets no arc in the model, so a core-level timer would leave the pin unconstrained. Released,
+  # it gets setup and hold arcs, and every other port keeps the arcs it had.
+  unset_case_analysis [get_ports scan_en]
+
   # Write the timing model
   write_timing_model -library_name margao_vp_$corner -cell_name margao_vp $out/margao_vp_$corner.lib
 }
