@@ -8,7 +8,7 @@ OPENROAD_PYTHON = openroad -python -no_splash -exit
 MACRO_LIBS = build/views/fakeregfile_128x64.lib build/views/fakeregfile_64x64.lib
 
 .PHONY: views signoff-quick early check-floorplan check-utilization checks check-depth check-march \
-  check-march-variants ci handoff signoff margins drc-windows picture
+  check-march-variants check-march-netlist ci handoff signoff margins drc-windows picture
 
 # Run-time macro Liberty
 views: $(MACRO_LIBS)
@@ -43,6 +43,10 @@ check-march:
 
 check-march-variants:
 	python3 tests/bist/march_variants.py --work build/bist/variants
+
+# A reversed march synthesized and simulated against an unchanged netlist
+check-march-netlist:
+	python3 tests/bist/march_netlist.py --work build/bist/netlist
 
 # Continuous integration
 ci: signoff-quick early checks check-depth check-march

@@ -274,10 +274,11 @@ Address Name            Access Reset        Fields
 0x0C    ``VQ_DEPTH``    RO     32           The queue depth
 ======= =============== ====== ============ ===============================================================
 
-A read returns the register as it is in the core cycle in which the access is performed, and a write changes
-it at the end of that cycle. The four counters are 32 bits wide, wrap, and load the written value. ``ERR`` bits
-are sticky, cleared by writing 1, and an event in the cycle of the clearing write wins. A write to ``LFSR`` in
-the cycle of a commit wins over the step. ``DONE`` and ``BIST_FAIL`` are cleared when a BIST starts.
+A read returns the register as it is in the core cycle in which the access is performed, and a write changes it at
+the end of that cycle. The four counters are 32 bits wide, wrap, and load the written value. A write to a counter
+wins over its event in the same cycle, which is then not counted. ``ERR`` bits are sticky, cleared by writing 1,
+and an event in the cycle of the clearing write wins. A write to ``LFSR`` in the cycle of a commit wins over the
+step. ``DONE`` and ``BIST_FAIL`` are cleared when a BIST starts.
 
 Resets
 ------

@@ -3,9 +3,9 @@
 import random
 
 from harness import Harness, VQ_DEPTH
-from hashing import pc_with_base
+from hashing import base_index, pc_with_base, tags
 from scenario import (CTRL, ERR, FPC, STATUS, TRACK_EN, PRED_EN, VFLUSHES, Scripted, power_up,
-                      random_value)
+                      random_value, settle)
 
 TRAINED = 40
 
@@ -78,8 +78,106 @@ def build(name, generator, description):
     h.check(h.core.stats["tracked"] - before == 2 * VQ_DEPTH, "lookups lost after the flushes")
     h.read(STATUS, expect=0)
     h.read(ERR, expect=0)
+
+    repeated_results(h, rng, program)
+    commits_not_done(h, rng, program)
+    h.read(STATUS, expect=0)
     print("  %s: %s" % (name, h.core.stats))
     return h.text()
+
+
+def fresh_pc(h, rng):
+    """A PC on an untrained base entry whose tags miss the cleared tagged entries."""
+    history = h.model.peek_history()[0]
+    while True:
+        pc = pc_with_base(rng.randrange(256), rng.getrandbits(48))
+        if h.model.peek_base_confidence(base_index(pc)) == 0 and 0 not in tags(pc, history):
+            return pc
+
+
+def train_to(h, program, pc, value, confidence):
+    """Commit correct results of pc until its base entry holds the confidence."""
+    for _ in range(confidence + 2):
+        if h.model.peek_base_confidence(base_index(pc)) == confidence:
+            return
+        program.lookup(pc, value)
+        settle(h, program)
+    h.check(h.model.peek_base_confidence(base_index(pc)) == confidence, "PC not trained to %d" % confidence)
+
+
+def fill_queue(h, rng, program, pc, value, covered):
+    """Track VQ_DEPTH - 1 lookups of pc with their writebacks and commits held, and return them in queue
+    order. A full queue leaves out the entry before the tail, so a lookup first moves the tail when that
+    entry is still missing from covered."""
+    if covered and (h.core.tail - 1) % VQ_DEPTH not in covered:
+        program.lookup(fresh_pc(h, rng), random_value(rng))
+        settle(h, program)
+    h.core.commit_enabled = lambda n: False
+    batch = [program.lookup(pc, value, wb_after=10 ** 6) for _ in range(VQ_DEPTH - 1)]
+    h.run_until(lambda: program.empty() and not h.core.waiting, 100, "queue filled")
+    h.check(all(instr.state == "tracked" for instr in batch), "a lookup of the batch was not tracked")
+    covered.update(instr.qid for instr in batch)
+    return batch
+
+
+def repeated_results(h, rng, program):
+    """A second result for an entry already written back is flagged and dropped, on either port."""
+    pc = fresh_pc(h, rng)
+    value = random_value(rng)
+    train_to(h, program, pc, value, 7)
+    covered = set()
+    for round_number in range(2):
+        h.section("queue_repeated_results_%d" % round_number)
+        batch = fill_queue(h, rng, program, pc, value, covered)
+        h.check(all(instr.used for instr in batch), "a lookup of the batch was not predicted")
+
+        # Write each entry back with its predicted value, then give it a wrong result on each port
+        # A wrong result that were taken would flush the used prediction, so the flush output shows it.
+        for position, instr in enumerate(batch):
+            instr.wb_at = h.cycle + 1 + position
+            instr.wb_port = position % 2
+        h.run_until(lambda: all(instr.wb_cycle is not None for instr in batch), 100, "first results")
+        for position, instr in enumerate(batch):
+            h.core.inject(h.cycle + 1 + position, exempt=True, wb0_valid=1, wb0_qid=instr.qid,
+                          wb0_value=value ^ (1 << position))
+            h.core.inject(h.cycle + 2 + VQ_DEPTH + position, exempt=True, wb1_valid=1, wb1_qid=instr.qid,
+                          wb1_value=value ^ (3 << position))
+            instr.wb_cycle = h.cycle + 2 + VQ_DEPTH + position
+        h.run(2 * VQ_DEPTH + 8)
+        h.core.commit_enabled = lambda n: True
+        settle(h, program)
+        h.read(ERR, expect=0x1)
+        h.write(ERR, 0x1F)
+    h.check(covered == set(range(VQ_DEPTH)), "repeated results reached entries %s" % sorted(covered))
+    h.check(h.model.peek_base_confidence(base_index(pc)) == 7, "a repeated result changed the training")
+
+
+def commits_not_done(h, rng, program):
+    """A commit of an entry not written back removes it without training, in every entry."""
+    covered = set()
+    for round_number in range(2):
+        h.section("queue_commits_not_done_%d" % round_number)
+
+        # A PC one correct commit short of full confidence, so a commit taken as done makes it predict
+        pc = fresh_pc(h, rng)
+        value = random_value(rng)
+        train_to(h, program, pc, value, 6)
+        batch = fill_queue(h, rng, program, pc, value, covered)
+        for position, instr in enumerate(batch):
+            h.core.inflight.remove(instr)
+            instr.committed = True
+            h.core.inject(h.cycle + 1 + position, exempt=True, commit_qid=instr.qid, cmt_valid=1)
+        h.run(VQ_DEPTH + 4)
+        h.core.commit_enabled = lambda n: True
+        h.check(h.model.peek_base_confidence(base_index(pc)) == 6, "a commit not written back trained the PC")
+
+        # The next lookup must still go without a prediction
+        probe = program.lookup(pc, value)
+        settle(h, program)
+        h.check(not probe.used, "predicted after commits that were not written back")
+        h.read(ERR, expect=0x8)
+        h.write(ERR, 0x1F)
+    h.check(covered == set(range(VQ_DEPTH)), "commits not done reached entries %s" % sorted(covered))
 
 
 CASES = {"queue": ("queue full and wrapping, and more value flushes than queue entries", build)}

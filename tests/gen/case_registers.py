@@ -251,6 +251,7 @@ def build(name, generator, description):
         one_clear = 0xFF ^ (1 << bit)
         patterns.append(0x00FF00FF | one_clear << 8)
         patterns.append(0x0000FFFF | one_clear << 16)
+        patterns.append(0x00FFFFFF | one_clear << 24)
     # The long batches add up to 129 flushes, each batch short enough to be in flight at once
     batches = [2] * len(patterns)
     left = 129
@@ -310,8 +311,72 @@ def build(name, generator, description):
     loads = {"track_cycles": -(steady + flushes), "valid_cycles": -(steady + flushes), "vfl_cycles": -flushes,
              "commits": -(steady + len(batches))}
     count_round({name: load & 0xFFFFFFFF for name, load in loads.items()}, batches, steady)
+
+    counter_against_event(h, rng, program, steady_pc, steady_value)
     h.run(16)
     return h.text()
+
+
+def event_cycles(h, kind):
+    """Start recording the clk cycles in which the model counts an event of the kind."""
+    cycles = set()
+
+    # Outputs of cycle n + 1 are known after the edge that ends n, and a commit counts at the edge after it
+    def watch(n):
+        outputs = h.model.core_outputs()
+        if kind == "commits":
+            if h.core.commit_log and h.core.commit_log[-1][0] == n:
+                cycles.add(n + 1)
+        elif outputs[kind]:
+            cycles.add(n + 1)
+
+    h.after_cycle.append(watch)
+    return cycles, watch
+
+
+def counter_against_event(h, rng, program, pc, value):
+    """A counter write performed in a cycle that counts an event: the written value wins."""
+    h.section("registers_counter_against_event")
+    h.run(64)
+    h.run_until(lambda: h.next_is_cfg(), 16, "cfg_clk edge")
+    probe = h.port.write(LOOKUPS, 0)
+    start = h.cfg_cycle
+    offset = perform_cycle(h, probe) - 8 * start
+    bases = [base for base in range(256) if h.model.peek_base_confidence(base) == 0]
+    flush_pc = pc_with_base(rng.choice(bases), rng.getrandbits(48))
+    flush_value = random_value(rng)
+    for _ in range(8):
+        program.lookup(flush_pc, flush_value)
+        settle(h, program)
+
+    # Lookups, predictions and commits come every cycle in a stream of the trained PC, and flushes every cycle
+    # in a batch written back youngest first
+    size = min(24, VQ_DEPTH - 1)
+    counters = ((LOOKUPS, "pred_track", 20), (PREDICTIONS, "pred_valid", 20), (COMMITS, "commits", 20),
+                (VFLUSHES, "vfl_valid", size + size // 2 + 7))
+    for address, kind, lead in counters:
+        load = rng.getrandbits(32) | 0x00FFFFFF
+        h.run(64)
+        h.run_until(lambda: h.next_is_cfg(), 16, "cfg_clk edge")
+        h.port.gap_left = lead // 8 + 2
+        perform = 8 * (h.cfg_cycle + h.port.gap_left) + offset
+        transfer = h.port.write(address, load)
+        cycles, watch = event_cycles(h, kind)
+        h.run(perform - lead - h.cycle)
+        if kind == "vfl_valid":
+            for position in range(size):
+                program.lookup(flush_pc, flush_value ^ 1, wb_after=2 * (size - 1 - position) + 1)
+        else:
+            for _ in range(3 * lead):
+                program.lookup(pc, value)
+        actual = perform_cycle(h, transfer)
+        h.check(actual == perform, "the access was performed in cycle %d, not %d" % (actual, perform))
+        settle(h, program)
+        h.after_cycle.remove(watch)
+        h.check({perform - 1, perform, perform + 1} <= cycles,
+                "%s events in cycles %s, the write in %d" % (kind, sorted(cycles), perform))
+        later = len([cycle for cycle in cycles if cycle > perform])
+        h.read(address, expect=(load + later) & 0xFFFFFFFF)
 
 
 CASES = {"registers": ("every register through the register port", build)}

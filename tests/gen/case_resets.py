@@ -4,8 +4,9 @@ import random
 
 from case_random import LoopProgram
 from harness import Harness
-from scenario import (CTRL, CTRL_ALL, ERR, FPC, ID, LFSR, LOOKUPS, STATUS, TRACK_EN, PRED_EN, fpc_value,
-                      power_up)
+from hashing import base_index, fold, indices, tags
+from scenario import (CTRL, CTRL_ALL, ERR, FPC, ID, LFSR, LOOKUPS, STATUS, TRACK_EN, PRED_EN, Scripted,
+                      fpc_value, power_up, random_value, settle)
 
 CORE_MIN = 4
 CFG_MIN = 3
@@ -129,6 +130,9 @@ def build_resets(name, generator, description):
     h.read(ERR, expect=0x4)
     h.write(ERR, 0x1F)
 
+    inputs_in_reset(h, rng)
+    fields_changed_while_waiting(h)
+
     # A core reset starting in every clk cycle of a register transfer: a write, then a read
     for kind in ("write", "read"):
         h.section("core_reset_during_%s" % kind)
@@ -171,6 +175,71 @@ def build_resets(name, generator, description):
     h.read(ERR, expect=0)
     h.run(16)
     return h.text()
+
+
+def inputs_in_reset(h, rng):
+    """Inputs presented while the core reset acts, up to cycle r + 1, have no effect."""
+    h.section("core_reset_ignores_inputs")
+    program = Scripted()
+    h.core.program = program
+
+    # Give a PC tag 3 in every tagged table under an empty history
+    # A taken branch flush that got through would set history bit 0, which turns these tags into 0, the tag of
+    # every cleared tagged entry, so T4 would provide in place of the base table.
+    pc = rng.getrandbits(48)
+    pc ^= fold(pc, 48, 12) ^ 3
+    value = random_value(rng)
+    program.lookup(pc, value)
+    settle(h, program)
+    h.check(h.model.peek_value(0, base_index(pc)) == value, "base value of the probe PC not written")
+    h.check(h.model.peek_value(4, indices(pc, 1)[3]) != value, "T4 entry of the altered history holds the value")
+
+    # Present every input in cycles a + 1 to r + 1
+    a = h.cycle + 1
+    r = core_reset(h, CORE_MIN)
+    junk = dict(lkp_valid=1, lkp_pc=pc, bro_count=4, bro_taken=0xF, bfl_valid=1, bfl_qid=0, bfl_hcount=0x5A,
+                bfl_taken=1, wb0_valid=1, wb0_qid=0, wb0_value=value ^ 1, wb1_valid=1, wb1_qid=1,
+                wb1_value=value ^ 2, cmt_valid=1)
+    for cycle in range(a + 1, r + 2):
+        h.core.inject(cycle, exempt=True, **junk)
+    h.write(FPC, 0)
+    wait_init(h, r)
+    h.check(h.model.peek_history() == (0, 0), "history after the reset")
+
+    # Train the base entry from confidence 0: the eighth lookup predicts
+    h.check(tags(pc, 0) == [3] * 4, "probe PC tags")
+    probes = []
+    for _ in range(8):
+        probes.append(program.lookup(pc, value))
+        settle(h, program)
+    h.check([probe.used for probe in probes] == [False] * 7 + [True], "probe predictions")
+    check_history_count(h)
+    h.read(ERR, expect=0)
+
+
+def fields_changed_while_waiting(h):
+    """Request fields that change after the port has taken them are not taken again."""
+    # This breaks the port rule, which holds the fields until cfg_ack. The hold registers load only on the
+    # IDLE to WAIT step, so the access held by a core reset is performed with the first fields.
+    h.section("cfg_fields_changed_while_waiting")
+    h.write(FPC, fpc_value(1))
+    r = core_reset(h, 80)
+    h.run(32)
+    accesses = h.model.peek_accesses()
+    transfer = h.port.write(FPC, fpc_value(2))
+    h.port.tamper = lambda inputs: inputs.update(cfg_addr=LFSR, cfg_wdata=0x0000BEEF)
+    h.run_until(lambda: h.model.peek_accesses() != accesses, 400, "access after the core reset")
+    perform = h.cycle
+    h.run_until(lambda: transfer.done, 400, "transfer across a core reset")
+    h.port.tamper = None
+
+    # The changed fields must stand at a cfg_clk edge in WAIT before the access
+    changed = 8 * (transfer.start + 1) + 1
+    h.check(perform > r + 1 and perform > changed,
+            "access in clk cycle %d, the reset ends in %d and the fields change in %d" % (perform, r + 1, changed))
+    h.read(FPC, expect=fpc_value(2))
+    h.read(LFSR, expect=0xACE1)
+    wait_init(h, r)
 
 
 def build_random_start(name, generator, description):

@@ -26,6 +26,7 @@ class RegisterPort:
         self.completed = []
         self.reset_end = None
         self.closing = None
+        self.tamper = None
 
     def write(self, address, data):
         transfer = Transfer(1, address, data)
@@ -70,6 +71,9 @@ class RegisterPort:
         if self.active is not None:
             inputs.update(cfg_req=1, cfg_we=self.active.write, cfg_addr=self.active.address,
                           cfg_wdata=self.active.data)
+            # Change the fields after the first cycle, against the port rule
+            if self.tamper is not None and m > self.active.start:
+                self.tamper(inputs)
         elif self.gap_left > 0:
             self.gap_left -= 1
         return inputs
