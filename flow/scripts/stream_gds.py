@@ -60,7 +60,10 @@ def main():
     if len(list(result.top_cells())) != 1:
         sys.exit("stream_gds: the layout has more than one top cell")
 
-    result.write(args.gds_file)
+    # Write no dates, so that a rebuild of the same layout gives the same file
+    save_options = kdb.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    result.write(args.gds_file, save_options)
     print(f"stream_gds: wrote {args.gds_file}")
 
 
