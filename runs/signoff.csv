@@ -9,11 +9,11 @@ margao_vp,core_area_um2,19069.2
 margao_vp,die_area_um2,19683.2
 margao_vp,excepted_endpoints,1132
 margao_vp,exceptions,14
-margao_vp,hold_slack_ns,0.009469
+margao_vp,hold_slack_ns,0.007603
 margao_vp,max_delays_ns,1.25
 margao_vp,period_ns,1.25
-margao_vp,power_mw,36.6516
-margao_vp,setup_slack_ns,0.008544
+margao_vp,power_mw,36.6548
+margao_vp,setup_slack_ns,0.00585
 margao_vp,synth_cells,45941
 margao_vp,timed_endpoints,34968
-margao_vp,wire_length_um,452023
+margao_vp,wire_length_um,452187
