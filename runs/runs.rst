@@ -17,20 +17,27 @@ Run   Commit    Stage reached  WNS (ps)  TNS (ps)   Hold     Overflow   DRC    C
 6     0ea5dac   global route   +0.1      0          +20.0    0          -      55,145    `reworked grid`_
 7     d0cf9c1   route, ECO     +8.7      0          +9.2     0          41     54,509    `routed sign-off`_
 8     4c409b2   route, ECO     +8.5      0          +9.5     0          0      54,509    `routed sign-off`_
+8a    2e72170   route, ECO     +5.9      0          +7.6     0          0      54,509    `clean rebuild`_
+8b    c16051e   route, ECO     +5.9      0          +7.6     0          -      54,509    `clean rebuild`_
+9     85d5a23   route, ECO     +5.9      0          +7.6     0          0      54,509    `clean rebuild`_
 ===== ========= ============== ========= ========== ======== ========== ====== ========= ================
 
 The cell counts of runs 1 and 2 are synthesized counts, and those of runs 3 and 4 are after placement and after
 the clock tree. Run 4's timing is the clock-tree stage's, since global routing was stopped. Run 5's figures are sign-off's,
 on the extracted layout at SS and FF. Its RTL is the working copy of 07:30, just before commit 32cd227. Run 6 was
 stopped in detailed routing. Runs 7 and 8 are built from the committed RTL (32cd227); their figures are
-sign-off's, and their DRC column counts the deck's markers in sign-off's 44 windows. Run 8 is the signed-off
-layout (SIGNOFF PASS).
+sign-off's, and their DRC column counts the deck's markers in sign-off's 44 windows. Run 8 was signed off
+(SIGNOFF PASS) but built from checkpoints carried across commits. Runs 8a, 8b and 9 were built from fresh clones
+with empty build folders: 8a rebuilt run 8's flow and found one flop mirrored differently, 8b the flow with
+mirroring in its own stage (stopped after the flow; its figures are the flow's own), and run 9, the release run
+of 1.0, equals 8b byte for byte.
 
 .. _placement: 01_placement.rst
 .. _global route: 02_global_route.rst
 .. _first sign-off: 04_first_signoff.rst
 .. _reworked grid: 05_reworked_grid.rst
 .. _routed sign-off: 06_routed_signoff.rst
+.. _clean rebuild: 07_clean_rebuild.rst
 
 Floorplan-time static drop, with an estimated 50 mW (21 mW in the macros): see `03_floorplan_ir.rst`_.
 
