@@ -4,6 +4,13 @@ Integration notes
 Margao-VP is delivered as one flat hard block, ``margao_vp``, for placement beside rename and execution in each
 of the 16 cores. This page lists what you need to place it, connect it and time it at the core level.
 
+Release 1.0
+-----------
+
+The views of release 1.0 come from flow run 9, a clean build of commit 85d5a23: ``make signoff`` in a fresh
+checkout, then ``signoff run --release`` and ``make handoff`` on the same layout (runs/07_clean_rebuild.rst).
+Rebuilding that commit gives the same databases, netlist and GDS, byte for byte.
+
 Views
 -----
 
@@ -106,6 +113,22 @@ at 1. In shift mode every gated clock then stops at its gate, and thousands of e
 copies in ``lib/`` differ from the kit's only by that condition. ``lib/`` also holds the macros' run-time
 Liberty, which keeps the kit's timing and drops its power.
 
+Timing at the core level
+------------------------
+
+Time the block with ``margao_vp_SS.lib`` at SS (0.63 V, 100 C) for setup and ``margao_vp_FF.lib`` at FF for
+hold, or flat with the netlist, SPEF and the hand-off SDC of each mode and corner. The models are written from
+the routed layout with propagated clocks, so each arc already holds the block's clock insertion delay: the mean
+arrival at the ``clk`` registers is 354 ps at SS and 182 ps at FF, and at the ``cfg_clk`` registers 153 ps and
+92 ps (run 9). Balance the core's clock to the block's ``clk`` pin against these, and do not add them again as
+latency. The models were written from an SDC without a driving cell on the clock port, so that arcs do not carry
+the port driver's delay twice.
+
+Paths into and out of the SRAM macros rest on the kit's typical-only macro Liberty, which sign-off uses at every
+corner with a 10% derate. Figures through the macros are estimates, at both corners. None of them reaches a
+port: every input is registered at its pin and every output comes from a flop, so the models' port arcs do not
+pass through a macro. The margins of each path class inside the block are in runs/07_margins.rst.
+
 Placement and pins
 ------------------
 
@@ -139,6 +162,14 @@ File                Contents
 ``NET.current.csv`` Current in every segment of the grid
 ``NET.log``         Solver log with its IR and EM reports
 =================== =====================================
+
+Power
+~~~~~
+
+At the peak workload (the bench run ``workload``, a lookup, two results and a commit every cycle) sign-off
+measured 36.65 mW at TT: 15.47 mW in the standard cells, 3.26 mW of it in the clock network, and 21.18 mW in the
+14 macros, which count the specification's 1.5 mW each with the switching of the nets that they drive. The
+activity comes from a simulation without cell delays, so glitch power is not included.
 
 Clocks and resets
 -----------------
@@ -177,3 +208,17 @@ inverter on the chain, the parity is the length modulo 2, and the flop in positi
 instance name, in shift order from ``scan_in`` to ``scan_out``. ``make handoff`` holds the table to
 ``scripts/check_scan.py``, which traces the hand-off netlist again, compares the order and shifts a pattern
 through every chain in simulation.
+
+Known weaknesses
+----------------
+
+- The ECO stage mends setup by threshold-flavour swaps only, which keep every wire. A later miss that needs new
+  cells or wires stops it, because a rerouting repair failed in trials (RSZ-0074).
+- The technology LEF lacks the deck's V1.S.3 corner rule, so the flow keeps the grid's V1 cuts clear of signal
+  vias by itself: router obstructions around each grid array and ``flow/scripts/trim_grid_vias.py``, which
+  removes grid cuts too close to a cell's own V1. A router or LEF change can break this without warning until
+  the deck runs.
+- Timing and power through the SRAM macros are estimates, since the macros have a typical view only.
+- Sign-off's drc runs the deck on sampled windows of 10 um. runs/07_clean_rebuild.rst lists the draws run on the
+  release layout and the windows that none of them reached.
+

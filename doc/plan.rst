@@ -299,7 +299,7 @@ deck's widest, in which three of every five straps are VDD. No VDD bump lies nea
 while two VSS bumps do, so VDD gets the larger share. Leaving out M2 rails gives about 12% of M2 back to signals. The package bumps sit on a 50 um pitch, VDD and
 VSS alternating, with the first 25 um in from the lower-left corner. Each bump feeds its own rail's M9 straps
 within 8 um of its centre. The static drop limit is 2.4% at the workload power, which is the specification's
-3% at 1.25 times that power.
+3% at 1.25 times that power. The release run 9 read 2.20% VDD, 2.17% VSSPLAN at 36.65 mW.
 
 Sizes
 -----
@@ -328,11 +328,13 @@ Outline (die)                   171.936 x 114.480 um, 19,683 um\ :sup:`2`
 Core                            169.776 x 112.320 um, 19,069 um\ :sup:`2`
 Utilization at the floorplan    51.83%: cells 6,044.6, taps 94.7 and macros
                                 3,745.3 um\ :sup:`2` over the core
-Utilization after routing       64.41% in run 7, with the clock tree, repair
-                                and hold buffers (8,443.4 um\ :sup:`2` of cells)
+Utilization after routing       64.41% in runs 7 to 9, with the clock tree,
+                                repair and hold buffers (8,443.4 um\ :sup:`2`
+                                of cells)
 =============================== ================================================
 
-The utilization figures are ``scripts/check_utilization_slvt.py`` on run 7's floorplan and routed databases.
+The utilization figures are ``scripts/check_utilization_slvt.py`` on the floorplan and routed databases of run 7,
+and of run 9, the release run, which gave the same figures.
 From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, written in
 its commit message, and coverage is part of ``make ci``.
 
@@ -346,3 +348,6 @@ bits) and outputs need 500 to 550 ps outside, so every port is registered close 
 and wire. The macro clock pins hang on the register tree, so that they are not clocked earlier than their
 flops. Flops and clock buffers use RVT, logic uses RVT and LVT, and SLVT is kept to the worst paths, at most
 25% of cells.
+
+In the release run 9 the worst setup path at SS has +5.9 ps, on the writeback compare into the W2 pick, and the L2
+select path +15.5 ps, an estimate through the macros. runs/07_margins.rst gives every path class.
