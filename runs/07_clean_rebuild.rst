@@ -191,6 +191,8 @@ Seed    Committed bench     Survivors                                           
                             the reset of ``bfl_valid_q`` (margao_vp.sv:201)
 ======= =================== ========================================================== =================
 
+Both seeds were run again in run 9's clean clone of commit 85d5a23, and both gave 30 of 30 and 20 of 20.
+
 The queue vectors now write a wrong result twice on each port for every entry and commit an entry that was
 never written back; the register vectors carry every counter through its top byte and write each counter in a
 cycle that counts its own event; the reset vectors drive every input during a core reset. The ``request``
@@ -210,19 +212,22 @@ DRC windows
 
 Sign-off's drc cuts the die into 216 windows of 10 um (18 by 12) and runs the deck on 44 of them a draw. The
 draw follows the seed and the die, not the layout: run 8's and run 8a's default draws were the same 44 windows.
-To find draws that reach new windows, ``signoff run --only drc --seed N`` was started for each seed from 2 to 61
-in a scratch folder and stopped once it had cut its windows. The 24 seeds that, with the default draw, reached
-every window that any probe had reached were then run to the end, one after another, each with its own
-``--out``: 2, 3, 4, 5, 9, 16, 17, 20, 21, 24, 25, 32, 33, 36, 40, 41, 45, 46, 47, 49, 50, 52, 55 and 61. They ran
-in a clone of commit 85d5a23 whose database and GDS were byte-equal to run 9's (streamed from run 8b's DEF, before
-run 9's GDS existed); ``make drc-windows`` (``scripts/drc_windows.py``) checks that every run read a GDS with run
-9's digest, and places each window that the reports name on the grid. Every draw passed with 0 judged markers.
+The draw favours windows with cells, so windows over the macro row come up rarely. To find draws that reach new
+windows, ``signoff run --only drc --seed N`` was started for each seed from 6 to 157 in a scratch folder and
+stopped once it had cut its windows; the probes of seeds 10 to 13 and 138 to 141 were cut short and gave no
+full list. The seeds that reached windows not yet drawn were then run to the end, one after another, each with
+its own ``--out``: first 2, 3, 4, 5, 9, 16, 17, 20, 21, 24, 25, 32, 33, 36, 40, 41, 45, 46, 47, 49, 50, 52, 55
+and 61, then 66, 72, 94, 100, 120, 127 and 134. They ran in a clone of commit 85d5a23 whose database and GDS
+were byte-equal to run 9's (streamed from run 8b's DEF, before run 9's GDS existed); ``make drc-windows``
+(``scripts/drc_windows.py``) checks that every run read a GDS with run 9's digest, and places each window that
+the reports name on the grid. All 32 draws, run 9's default draw among them, passed with 0 judged markers::
 
-``drc_windows: 198 of 216 windows drawn at least once``
+    drc_windows: 205 of 216 windows drawn at least once
+    drc_windows: not drawn: (2,10) (3,10) (5,9) (5,10) (5,11) (7,10) (7,11) (8,11) (12,10) (15,9) (17,10)
 
-The 18 windows that no draw reached lie over the macro row: (2,10), (5,9), (5,10), (7,9), (7,10), (12,9),
-(12,10), (15,9) and (15,10) wholly over macros; (0,11), (5,11), (7,11), (12,11), (15,11), (17,9) and (17,10) 77
-to 88% over macros, the rest being the core margin at the die edge or the channel beside the corner macros; (3,10)
-and (8,11) about half over macros. Sign-off reads the macros as black boxes of their LEF pins, so these windows
-hold macro pins, the grid and the few cells of the channels. The script fails on a run that read another GDS or
-names no window, and it failed on a folder without a drc check.
+Windows are (column, row) from the south-west corner. The 11 windows that no draw reached lie over the macro
+row: (2,10), (5,9), (5,10), (7,10), (12,10) and (15,9) wholly over macros; (5,11), (7,11) and (17,10) 87 to 88%
+over macros, the rest being the core margin at the die edge or the channel beside the corner macro; (3,10) and
+(8,11) about half over macros. No probed seed drew them. Sign-off reads the macros as black boxes of their LEF
+pins, so these windows hold macro pins, the grid straps and a few channel cells. The script fails on a run that
+read another GDS or names no window, and it failed on a folder without a drc check.
