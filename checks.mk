@@ -92,21 +92,18 @@ endef
 corner_liberty = "$$(ls $(FLOW)/lib/asap7sc7p5t_*_$(1)_nldm_*.lib | grep -v _SEQ_) \
   $(filter %_$(1)_nldm_220123.lib,$(HANDOFF_CELLS)) $(HANDOFF_MACROS)"
 
+# Time the netlist with its SPEF and the hand-off SDC of one mode and corner
+readback_timing = $(call read_back,readback_$(1)_$(2),LABEL=$(1)_$(2) WORK=$(READBACK) \
+  LIBERTY=$(call corner_liberty,$(2)) NETLIST=$(HANDOFF)/margao_vp.v SPEF=$(HANDOFF)/margao_vp.spef \
+  SDC=$(HANDOFF)/$(1)_$(2).sdc sta -no_splash -threads 4 -exit scripts/readback_timing.tcl)
+
 handoff: $(HANDOFF)/margao_vp.gds $(HANDOFF_LAYOUT) $(HANDOFF_LIBERTY) $(HANDOFF_SDC) $(HANDOFF)/margao_vp.pins \
   $(HANDOFF_SCAN) $(HANDOFF)/ir/figures.json $(HANDOFF_CELLS) $(HANDOFF_MACROS) | $(LIBERTY)
 	@rm -rf $(READBACK) && mkdir -p $(READBACK)
-	$(call read_back,readback_func_SS,LABEL=func_SS WORK=$(READBACK) LIBERTY=$(call corner_liberty,SS) \
-	  NETLIST=$(HANDOFF)/margao_vp.v SPEF=$(HANDOFF)/margao_vp.spef SDC=$(HANDOFF)/func_SS.sdc \
-	  sta -no_splash -threads 4 -exit scripts/readback_timing.tcl)
-	$(call read_back,readback_func_FF,LABEL=func_FF WORK=$(READBACK) LIBERTY=$(call corner_liberty,FF) \
-	  NETLIST=$(HANDOFF)/margao_vp.v SPEF=$(HANDOFF)/margao_vp.spef SDC=$(HANDOFF)/func_FF.sdc \
-	  sta -no_splash -threads 4 -exit scripts/readback_timing.tcl)
-	$(call read_back,readback_shift_SS,LABEL=shift_SS WORK=$(READBACK) LIBERTY=$(call corner_liberty,SS) \
-	  NETLIST=$(HANDOFF)/margao_vp.v SPEF=$(HANDOFF)/margao_vp.spef SDC=$(HANDOFF)/shift_SS.sdc \
-	  sta -no_splash -threads 4 -exit scripts/readback_timing.tcl)
-	$(call read_back,readback_shift_FF,LABEL=shift_FF WORK=$(READBACK) LIBERTY=$(call corner_liberty,FF) \
-	  NETLIST=$(HANDOFF)/margao_vp.v SPEF=$(HANDOFF)/margao_vp.spef SDC=$(HANDOFF)/shift_FF.sdc \
-	  sta -no_splash -threads 4 -exit scripts/readback_timing.tcl)
+	$(call readback_timing,func,SS)
+	$(call readback_timing,func,FF)
+	$(call readback_timing,shift,SS)
+	$(call readback_timing,shift,FF)
 	$(call read_back,readback_liberty_SS,LABEL=liberty_SS WORK=$(READBACK) LIB=$(HANDOFF)/margao_vp_SS.lib \
 	  sta -no_splash -exit scripts/readback_liberty.tcl)
 	$(call read_back,readback_liberty_FF,LABEL=liberty_FF WORK=$(READBACK) LIB=$(HANDOFF)/margao_vp_FF.lib \
@@ -143,7 +140,7 @@ $(HANDOFF)/margao_vp_%.lib: $(HANDOFF)/margao_vp.spef $(HANDOFF_ODB) flow/views.
 # Liberty to time the netlist with
 # The kit's clock gates drop their passing arc when scan_en is held at 1, so the SEQ files get copies without that
 # condition. The macros' run-time copies go along.
-$(HANDOFF_CELLS) &: scripts/handoff_cell_liberty.py | $(LIBERTY)
+$(HANDOFF_CELLS) &: scripts/handoff_cell_liberty.py scripts/strip_macro_liberty.py | $(LIBERTY)
 	$(call run_view,cell_liberty,python3 scripts/handoff_cell_liberty.py \
 	  $(patsubst $(HANDOFF)/lib/%,$(FLOW)/lib/%,$(HANDOFF_CELLS)) --out $(HANDOFF)/lib)
 

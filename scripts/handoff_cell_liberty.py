@@ -6,17 +6,13 @@ import re
 import sys
 from pathlib import Path
 
+from strip_macro_liberty import brace_balance
+
 CELL = re.compile(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)')
 TIMING = re.compile(r"^\s*timing\s*\(")
 CLOCK_ARC = re.compile(r'^\s*related_pin\s*:\s*"CLK"\s*;')
 COMBINATIONAL = re.compile(r"^\s*timing_type\s*:\s*combinational")
 CONDITION = re.compile(r'^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;')
-
-
-def brace_balance(line):
-    text = re.sub(r'"[^"]*"', "", line)
-    text = re.sub(r"/\*.*?\*/", "", text)
-    return text.count("{") - text.count("}")
 
 
 def strip(lines):

@@ -1,12 +1,5 @@
 # Hand-off abstract read-back in OpenROAD
-set label $::env(LABEL)
-set work $::env(WORK)
-file mkdir $work
-
-proc fail {message} {
-  puts "readback: $::label FAIL $message"
-  exit 1
-}
+source [file join [file dirname [info script]] readback_common.tcl]
 
 # Read the kit's technology and the abstract
 foreach path [list $::env(TECH_LEF) $::env(LEF)] {

@@ -1,12 +1,5 @@
 # Hand-off Liberty read-back in OpenSTA
-set label $::env(LABEL)
-set work $::env(WORK)
-file mkdir $work
-
-proc fail {message} {
-  puts "readback: $::label FAIL $message"
-  exit 1
-}
+source [file join [file dirname [info script]] readback_common.tcl]
 
 # Read the model
 log_begin $work/$label.log

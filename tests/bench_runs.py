@@ -35,14 +35,18 @@ def copy_rtl(settings, folder, edits):
     return files
 
 
-# Build the bench as the sign-off bench check does, with the macro models and the clock gate cell
-def build(settings, files, folder):
+# Build the bench as the sign-off bench check does, with the macro models and the cell models
+# The RTL needs only the clock gate cell; a gate netlist brings the models of every cell it uses.
+def build(settings, files, folder, cell_models=(CELL_MODEL,)):
     bench = settings["bench"]
     models = sorted((ROOT / "views").glob("*.v"))
+    if not models:
+        raise Failure("views/ holds no macro models")
     command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale") or "1ns/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4", "--Mdir", str(folder / "obj"),
-               "--top-module", bench["top"], "-o", "bench", str(CELL_MODEL)]
-    command += [str(m) for m in models] + [str(f) for f in files] + [str(ROOT / f) for f in bench["files"]]
+               "--top-module", bench["top"], "-o", "bench"]
+    command += [str(m) for m in cell_models] + [str(m) for m in models] + [str(f) for f in files]
+    command += [str(ROOT / f) for f in bench["files"]]
     log = folder / "build.log"
     with open(log, "w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)

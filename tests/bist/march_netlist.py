@@ -15,7 +15,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from bench_runs import ROOT, Failure, copy_rtl, design, run  # noqa: E402
+from bench_runs import CELL_MODEL, ROOT, Failure, build, copy_rtl, design, run  # noqa: E402
 from march_variants import VARIANTS  # noqa: E402
 
 REVERSED = "every element reversed"
@@ -23,7 +23,6 @@ CONTROL_RUNS = ("+test=bist", "+test=bist_coupling")
 FLOW_FILES = ("flow/synth.tcl", "flow/settings.tcl")
 LIB_GROUPS = (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"), ("SIMPLE", "211120"), ("SEQ", "220123"))
 CELL_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE")
-ICG_MODEL = ROOT / "tests" / "xprop" / "icg_model.v"
 FLAVOUR = re.compile(r"\b(\w+_ASAP7_75t)_(L|SL)\b")
 
 
@@ -122,25 +121,7 @@ def cell_models(platform):
         if not (model_dir / name).is_file():
             raise Failure("cell model %s missing in %s" % (name, model_dir))
         models.append(model_dir / name)
-    return models + [ICG_MODEL]
-
-
-def build_netlist_bench(settings, netlist, models, folder):
-    bench = settings["bench"]
-    macros = sorted((ROOT / "views").glob("fakeregfile_*.v"))
-    if not macros:
-        raise Failure("views/ holds no macro models")
-    command = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale") or "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4", "--Mdir", str(folder / "obj"),
-               "--top-module", bench["top"], "-o", "bench"]
-    command += [str(m) for m in models + macros] + [str(netlist)] + [str(ROOT / f) for f in bench["files"]]
-    log = folder / "build.log"
-    with open(log, "w") as handle:
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
-    binary = folder / "obj" / "bench"
-    if result.returncode != 0 or not binary.is_file():
-        raise Failure("Verilator build of the netlist failed, see %s" % log)
-    return binary
+    return models + [CELL_MODEL]
 
 
 def bist_runs(settings):
@@ -196,7 +177,7 @@ def main():
 
             step = time.time()
             say("%s: building the bench on the netlist" % name)
-            binary = build_netlist_bench(settings, mapped, models, folder)
+            binary = build(settings, [mapped], folder, cell_models=models)
             say("%s: built (%.0f s)" % (name, time.time() - step))
             outcomes = []
             for entry in runs:
