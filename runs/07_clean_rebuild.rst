@@ -109,7 +109,10 @@ netlist, SPEF and SDCs gave sign-off's slacks (func SS +5.9 and +28.2 ps, func F
 +478.2 and +28.2 ps, shift FF +857.8 and +7.6 ps); both Liberty models have arcs on all 401 ports; the LEF is
 171.936 by 114.48 um with 401 signal pins and both supplies; the GDS's top cell has the LEF's box; and the scan
 table's 16 chains and 7,963 flops agree with ``scripts/check_scan.py``. The layout picture
-(runs/margao_vp_routed.jpg) is run 9's, from ``make picture``.
+(runs/margao_vp_routed.jpg) is run 9's, from ``make picture``. After the release commit, the hand-off and test
+scripts were cleaned up to share code (commit 72cc2bf); ``make handoff`` on run 9's database then gave
+byte-equal cell Liberty copies, the same reference pins and the same read-back figures, and
+``make check-march-netlist`` and ``make check-depth`` passed.
 
 Key figures: setup +5.85 ps (func, SS) and +478.2 ps (shift); hold +7.60 ps at FF; clock skew 49.4 ps, latency
 353.6 ps and clock-pin slew 50.8 ps at TT; power 36.65 mW with 21.18 mW in the macros; static drop 2.200% on VDD
