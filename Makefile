@@ -27,11 +27,25 @@ PLACE_ODB := $(FLOW)/3_5_place.odb
 CTS_ODB := $(FLOW)/4_cts.odb
 ROUTE_ODB := $(FLOW)/5_1_route.odb
 ECO_ODB := $(FLOW)/5_2_eco.odb
-FINAL_ODB := $(FLOW)/6_final.odb
-FINAL_VIEWS := $(FLOW)/6_final.gds $(FLOW)/6_final.def $(FLOW)/6_final.v
+ROUTED_ODB := $(FLOW)/6_final.odb
+ROUTED_VIEWS := $(FLOW)/6_final.gds $(FLOW)/6_final.def $(FLOW)/6_final.v
 LIBERTY := $(FLOW)/lib/unpacked
 
-.PHONY: all synth floorplan scan place cts route eco finish FORCE
+# Release 1.1 is release 1.0's database with a functional ECO and spare cells
+RELEASE10 := build/release10
+RELEASE10_COMMIT := 85d5a23e6827088d030c1b269ef3be2881fef82d
+RELEASE10_DIGEST := 77b08d532023e079cf2befc2924dfad08c6333f95d6d42e438741c67f8afa75f
+RELEASE10_ODB := $(RELEASE10)/src/build/flow/6_final.odb
+RELEASE10_FLOOR := $(RELEASE10)/src/build/flow/2_floorplan.odb
+PATCH_ODB := $(FLOW)/7_1_patch.odb
+ECO_PLACE_ODB := $(FLOW)/7_2_place.odb
+SPARES_ODB := $(FLOW)/7_3_spares.odb
+ECO_ROUTE_ODB := $(FLOW)/7_4_route.odb
+REPAIR_ODB := $(FLOW)/7_5_repair.odb
+FINAL_ODB := $(FLOW)/8_final.odb
+FINAL_VIEWS := $(FLOW)/8_final.gds $(FLOW)/8_final.def $(FLOW)/8_final.v
+
+.PHONY: all synth floorplan scan place cts route eco finish release10 patch eco-place spares eco-route repair FORCE
 all: finish
 
 synth: $(SYNTH_V)
@@ -41,6 +55,12 @@ place: $(PLACE_ODB)
 cts: $(CTS_ODB)
 route: $(ROUTE_ODB)
 eco: $(ECO_ODB)
+release10: $(RELEASE10_ODB)
+patch: $(PATCH_ODB)
+eco-place: $(ECO_PLACE_ODB)
+spares: $(SPARES_ODB)
+eco-route: $(ECO_ROUTE_ODB)
+repair: $(REPAIR_ODB)
 finish: $(FINAL_ODB)
 
 FORCE:
@@ -138,9 +158,66 @@ $(ECO_ODB): $(STAMPS)/eco
 $(STAMPS)/finish: $(ECO_ODB) FORCE
 	@$(STAMP) $@ $(ECO_ODB) flow/finish.tcl flow/scripts/stream_gds.py $(COMMON) $(SDC_FILES)
 
-$(FINAL_ODB) $(FINAL_VIEWS) &: $(STAMPS)/finish
+$(ROUTED_ODB) $(ROUTED_VIEWS) &: $(STAMPS)/finish
 	$(call run_stage,6_final,ECO_ODB=$(ECO_ODB) SDC=$(SDC) ODB=$(FINAL_ODB) $(OPENROAD) flow/finish.tcl)
 	$(call run_stage,6_gds,$(PYTHON_EXE) flow/scripts/stream_gds.py $(FLOW)/6_final.def $(FLOW)/6_final.gds)
+
+# Release 1.0's final database, built from the release commit in a folder of its own
+# The digest is run 9's. Its recipe runs every time, and is quick once the stages are built.
+$(RELEASE10_ODB) $(RELEASE10_FLOOR) &: FORCE
+	@if [ ! -f $(RELEASE10)/src/Makefile ]; then \
+	  mkdir -p $(RELEASE10)/src && git archive $(RELEASE10_COMMIT) | tar -x -C $(RELEASE10)/src; \
+	fi
+	@$(MAKE) --no-print-directory -C $(RELEASE10)/src finish
+	@if ! echo "$(RELEASE10_DIGEST)  $(RELEASE10_ODB)" | sha256sum --check --status; then \
+	  echo "flow: $(RELEASE10_ODB) differs from release 1.0's"; exit 1; \
+	fi
+	@echo "flow: release 1.0 database matches run 9's digest"
+
+# Functional patch
+$(STAMPS)/patch: $(RELEASE10_ODB) $(SYNTH_V) FORCE
+	@$(STAMP) $@ $(RELEASE10_ODB) $(SYNTH_V) flow/eco_patch.py flow/scripts/eco_netlist.py $(COMMON) $(SDC_FILES)
+
+$(PATCH_ODB): $(STAMPS)/patch
+	$(call run_stage,7_1_patch,SDC=$(SDC) openroad -python -no_splash -exit flow/eco_patch.py \
+	  --start $(RELEASE10_ODB) --synth $(SYNTH_V) --liberty "$(FLOW)/lib/*_SS_*.lib" --out $@ \
+	  --report $(REPORTS)/7_1_patch.txt)
+
+# Placement of the new cells, with every kept cell locked
+$(STAMPS)/eco_place: $(PATCH_ODB) FORCE
+	@$(STAMP) $@ $(PATCH_ODB) flow/eco_place.tcl flow/eco_leaf.tcl $(COMMON) $(SDC_FILES)
+
+$(ECO_PLACE_ODB): $(STAMPS)/eco_place
+	$(call run_stage,7_2_place,IN_ODB=$(PATCH_ODB) SDC=$(SDC) ODB=$@ $(OPENROAD) flow/eco_place.tcl)
+
+# Spare cells in free sites
+$(STAMPS)/spares: $(ECO_PLACE_ODB) FORCE
+	@$(STAMP) $@ $(ECO_PLACE_ODB) flow/eco_spares.tcl flow/eco_leaf.tcl $(COMMON) $(SDC_FILES)
+
+$(SPARES_ODB): $(STAMPS)/spares
+	$(call run_stage,7_3_spares,IN_ODB=$(ECO_PLACE_ODB) SDC=$(SDC) ODB=$@ $(OPENROAD) flow/eco_spares.tcl)
+
+# Incremental routing of the changed nets
+$(STAMPS)/eco_route: $(SPARES_ODB) FORCE
+	@$(STAMP) $@ $(SPARES_ODB) flow/eco_route.tcl $(COMMON) $(SDC_FILES)
+
+$(ECO_ROUTE_ODB): $(STAMPS)/eco_route
+	$(call run_stage,7_4_route,IN_ODB=$(SPARES_ODB) SDC=$(SDC) ODB=$@ $(OPENROAD) flow/eco_route.tcl)
+
+# Timing repair on the routed database
+$(STAMPS)/repair: $(ECO_ROUTE_ODB) FORCE
+	@$(STAMP) $@ $(ECO_ROUTE_ODB) flow/eco_repair.tcl $(wildcard flow/scripts/eco_*.py) $(COMMON) $(SDC_FILES)
+
+$(REPAIR_ODB): $(STAMPS)/repair
+	$(call run_stage,7_5_repair,IN_ODB=$(ECO_ROUTE_ODB) SDC=$(SDC) ODB=$@ $(OPENROAD) flow/eco_repair.tcl)
+
+# Fill and final views of release 1.1
+$(STAMPS)/eco_finish: $(REPAIR_ODB) FORCE
+	@$(STAMP) $@ $(REPAIR_ODB) flow/eco_finish.tcl flow/scripts/stream_gds.py $(COMMON) $(SDC_FILES)
+
+$(FINAL_ODB) $(FINAL_VIEWS) &: $(STAMPS)/eco_finish
+	$(call run_stage,8_final,IN_ODB=$(REPAIR_ODB) SDC=$(SDC) ODB=$(FINAL_ODB) $(OPENROAD) flow/eco_finish.tcl)
+	$(call run_stage,8_gds,$(PYTHON_EXE) flow/scripts/stream_gds.py $(FLOW)/8_final.def $(FLOW)/8_final.gds)
 
 # Project checks and sign-off
 include checks.mk
