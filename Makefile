@@ -199,14 +199,16 @@ $(SPARES_ODB): $(STAMPS)/spares
 
 # Incremental routing of the changed nets
 $(STAMPS)/eco_route: $(SPARES_ODB) FORCE
-	@$(STAMP) $@ $(SPARES_ODB) flow/eco_route.tcl $(COMMON) $(SDC_FILES)
+	@$(STAMP) $@ $(SPARES_ODB) $(RELEASE10_ODB) flow/eco_route.tcl flow/scripts/eco_changed_nets.py $(COMMON) $(SDC_FILES)
 
 $(ECO_ROUTE_ODB): $(STAMPS)/eco_route
-	$(call run_stage,7_4_route,IN_ODB=$(SPARES_ODB) SDC=$(SDC) ODB=$@ $(OPENROAD) flow/eco_route.tcl)
+	$(call run_stage,7_4_route,IN_ODB=$(SPARES_ODB) REFERENCE_ODB=$(RELEASE10_ODB) SDC=$(SDC) ODB=$@ $(OPENROAD) \
+	  flow/eco_route.tcl)
 
 # Timing repair on the routed database
 $(STAMPS)/repair: $(ECO_ROUTE_ODB) FORCE
-	@$(STAMP) $@ $(ECO_ROUTE_ODB) flow/eco_repair.tcl $(wildcard flow/scripts/eco_*.py) $(COMMON) $(SDC_FILES)
+	@$(STAMP) $@ $(ECO_ROUTE_ODB) flow/eco_repair.tcl flow/eco_route.tcl $(wildcard flow/scripts/eco_*.py) $(COMMON) \
+	  $(SDC_FILES)
 
 $(REPAIR_ODB): $(STAMPS)/repair
 	$(call run_stage,7_5_repair,IN_ODB=$(ECO_ROUTE_ODB) SDC=$(SDC) ODB=$@ $(OPENROAD) flow/eco_repair.tcl)

@@ -54,9 +54,10 @@ ci: signoff-quick early checks check-depth check-march
 # Hand-off views
 HANDOFF ?= build/handoff
 HANDOFF_ODB ?= $(FINAL_ODB)
-HANDOFF_GDS ?= $(FLOW)/6_final.gds
+HANDOFF_GDS ?= $(FLOW)/8_final.gds
 HANDOFF_LOGS ?= build/views_out/logs
-HANDOFF_PLACE_LOG ?= $(LOGS)/3_place.log
+HANDOFF_PLACE_LOG ?= $(RELEASE10)/src/build/flow/logs/3_place.log
+ECO_REPORT ?= $(REPORTS)/7_1_patch.txt
 HANDOFF_BUMPS ?= signoff/margao_vp.bumps.toml
 SIGNOFF_OUT ?= build/signoff/margao_vp
 HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF)/$(mode)_$(corner).sdc))
@@ -163,12 +164,14 @@ $(HANDOFF)/margao_vp.pins: flow/margao_vp.pins
 
 # Scan chain table, held to the scan check's own trace and shift of the hand-off netlist
 # The table is written aside and copied only after the check, so that a failed check leaves no table behind.
-$(HANDOFF_SCAN) &: $(HANDOFF_ODB) $(HANDOFF)/margao_vp.v $(HANDOFF_PLACE_LOG) scripts/scan_chains.py scripts/check_scan.py
+$(HANDOFF_SCAN) &: $(HANDOFF_ODB) $(HANDOFF)/margao_vp.v $(HANDOFF_PLACE_LOG) $(ECO_REPORT) scripts/scan_chains.py \
+  scripts/check_scan.py
 	@rm -rf $(HANDOFF_LOGS)/scan && mkdir -p $(HANDOFF_LOGS)/scan
 	$(call run_view,scan_table,openroad -python -no_splash -exit scripts/scan_chains.py table $(HANDOFF_ODB) \
 	  --table $(HANDOFF_LOGS)/scan/chains.tsv --order $(HANDOFF_LOGS)/scan/order.txt)
 	$(call run_view,scan_check,python3 scripts/check_scan.py $(HANDOFF)/margao_vp.v \
-	  --listing $(HANDOFF_LOGS)/scan/order.txt --flow-log $(HANDOFF_PLACE_LOG) --work $(HANDOFF_LOGS)/scan/work)
+	  --listing $(HANDOFF_LOGS)/scan/order.txt --flow-log $(HANDOFF_PLACE_LOG) --inserted $(ECO_REPORT) \
+	  --work $(HANDOFF_LOGS)/scan/work)
 	$(call run_view,scan_compare,python3 scripts/scan_chains.py compare $(HANDOFF_LOGS)/scan/chains.tsv \
 	  $(HANDOFF_LOGS)/scan_check.log)
 	@tail -n 1 $(HANDOFF_LOGS)/scan_compare.log
@@ -216,14 +219,14 @@ signoff: $(MACRO_LIBS)
 	$(MAKE) finish
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS))
-	$(call signoff_step,check_scan,python3 scripts/check_scan.py $(FLOW)/6_final.v --flow-log $(LOGS)/3_place.log \
-	  --work $(SIGNOFF_LOGS)/scan)
-	$(call signoff_step,check_xprop,python3 scripts/check_xprop.py --netlist $(FLOW)/6_final.v \
+	$(call signoff_step,check_scan,python3 scripts/check_scan.py $(FLOW)/8_final.v --flow-log $(HANDOFF_PLACE_LOG) \
+	  --inserted $(ECO_REPORT) --work $(SIGNOFF_LOGS)/scan)
+	$(call signoff_step,check_xprop,python3 scripts/check_xprop.py --netlist $(FLOW)/8_final.v \
 	  --work $(SIGNOFF_LOGS)/xprop)
-	$(call signoff_step,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_ODB) \
+	$(call signoff_step,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(RELEASE10_FLOOR) \
 	  --placed $(FINAL_ODB))
 	$(call signoff_step,check_utilization_slvt,$(OPENROAD_PYTHON) scripts/check_utilization_slvt.py \
-	  --floorplan $(FLOORPLAN_ODB) --design $(FINAL_ODB))
+	  --floorplan $(RELEASE10_FLOOR) --design $(FINAL_ODB))
 	$(signoff_summary)
 
 # Print the results, and fail on any step that failed
@@ -257,7 +260,7 @@ margins:
 # Windows that sign-off's drc draws have covered, over the runs named in DRC_RUNS
 DRC_RUNS ?= $(SIGNOFF_OUT)
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --gds $(FLOW)/6_final.gds --json build/margins/drc_windows.json
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --gds $(FLOW)/8_final.gds --json build/margins/drc_windows.json
 
 # Layout picture for the records
 picture:

@@ -20,6 +20,8 @@ CFG_CHAIN = 15
 TAIL_CYCLES = 200
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rdata_out"}
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+SPARE = re.compile(r"^spare_")
+INSERTED = re.compile(r"^scan: (\S+) stitched ahead of (\S+)$")
 
 
 def say(message):
@@ -351,7 +353,7 @@ def trace_chain(netlist, chain):
             return cells, inversions, f"{instance} has no QN connection"
 
 
-def static_checks(netlist, listing, log):
+def static_checks(netlist, listing, log, inserted=None):
     problems = []
     kinds = Counter(cell_kind(master) for master, _ in netlist.instances.values())
     say(f"{len(netlist.instances)} instances, {kinds['scan']} scan flops, {kinds['flop']} other flops and latches, "
@@ -402,12 +404,16 @@ def static_checks(netlist, listing, log):
             f"clock {roots}, {state}")
         chains.append({"cells": cells, "parity": parity, "broken": bool(error) or not cells})
 
-    # Every scan flop sits on a chain
+    # Every scan flop sits on a chain, apart from the spare flops, which join one only when an ECO uses them
     scan_flops = {name for name, (master, _) in netlist.instances.items() if cell_kind(master) == "scan"}
-    lost = sorted(scan_flops - on_chain)
+    spares = {name for name in scan_flops if SPARE.match(name.replace("\\", ""))}
+    lost = sorted(scan_flops - spares - on_chain)
     if lost:
         problems.append(f"{len(lost)} scan flops are on no chain, first {lost[0]}")
-    say(f"{len(on_chain)} of {len(scan_flops)} scan flops on the {CHAINS} chains")
+    spares_on_chain = sorted(spares & on_chain)
+    if spares_on_chain:
+        problems.append(f"{len(spares_on_chain)} spare flops are on a chain, first {spares_on_chain[0]}")
+    say(f"{len(on_chain)} of {len(scan_flops)} scan flops on the {CHAINS} chains, {len(spares)} spare flops on none")
 
     # Compare with the flow's listing
     if listing is not None:
@@ -434,10 +440,36 @@ def static_checks(netlist, listing, log):
                                 f"{named[position]} against {traced[position]}")
         say(f"listing {listing} compared")
 
-    # Compare with the flow's own report
+    # Flops that an ECO stitched in, each directly ahead of a kept flop or of another such flop
+    added = {}
+    if inserted is not None:
+        for line in require_file(inserted, "ECO report").read_text().splitlines():
+            match = INSERTED.match(line.strip())
+            if match:
+                added[match.group(1)] = match.group(2)
+        if not added:
+            raise Failure(f"{inserted} names no stitched flop")
+        position = {}
+        for chain in range(CHAINS):
+            for index, name in enumerate(chains[chain]["cells"]):
+                position[name.replace("\\", "")] = (chain, index)
+        for flop, reference in sorted(added.items()):
+            if flop not in position or reference not in position:
+                problems.append(f"{flop} or {reference}, stitched by the ECO, is on no chain")
+                continue
+            chain, index = position[flop]
+            cells = [name.replace("\\", "") for name in chains[chain]["cells"]]
+            following = cells[index + 1:]
+            ahead = next((name for name in following if name not in added), None)
+            if position[reference][0] != chain or ahead != reference:
+                problems.append(f"{flop} is not ahead of {reference} with only stitched flops between")
+        say(f"{len(added)} flops stitched by the ECO found in place")
+
+    # Compare with the flow's own report, counting the flops that an ECO stitched in
     if log is not None:
         for chain, (length, last) in sorted(flow_chains(log).items()):
             traced = chains[chain]["cells"]
+            length += sum(1 for name in traced if name.replace("\\", "") in added)
             if len(traced) != length:
                 problems.append(f"chain {chain}: the flow reports {length} flops, the netlist {len(traced)}")
             elif traced and traced[-1].replace("\\", "") != last:
@@ -591,6 +623,7 @@ def main():
     parser.add_argument("netlist", type=Path, help="scan-stitched gate netlist, or a flow checkpoint (.odb)")
     parser.add_argument("--listing", type=Path, help="chain listing written by the flow")
     parser.add_argument("--flow-log", type=Path, help="placement log with the flow's chain report")
+    parser.add_argument("--inserted", type=Path, help="ECO report naming the flops it stitched in")
     parser.add_argument("--work", type=Path, default=Path("build/owncheck/scan"), help="work folder")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds allowed for the simulation")
     args = parser.parse_args()
@@ -598,6 +631,7 @@ def main():
     netlist_path = args.netlist.resolve()
     listing = args.listing.resolve() if args.listing else None
     log = args.flow_log.resolve() if args.flow_log else None
+    inserted = args.inserted.resolve() if args.inserted else None
     work = args.work.resolve()
     os.chdir(ROOT)
     try:
@@ -608,7 +642,7 @@ def main():
             netlist_path = write_netlist(netlist_path, work)
         say(f"reading {netlist_path}")
         netlist = Netlist(netlist_path)
-        chains, problems = static_checks(netlist, listing, log)
+        chains, problems = static_checks(netlist, listing, log, inserted)
         for problem in problems:
             say(problem)
         if any(chain["broken"] for chain in chains):

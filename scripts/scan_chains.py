@@ -156,11 +156,15 @@ def write_table(args):
         order += [(index, position, name) for position, name in enumerate(names, 1)]
         say(f"chain {index:2d}: {len(flops)} flops on {clock}, {inverters} inverters, parity {parity}")
 
-    # Every scan flop sits on one chain
+    # Every scan flop sits on one chain, apart from the spare flops, which join one only when an ECO uses them
     scan_flops = {inst.getName().replace("\\", "") for inst in block.getInsts()
                   if inst.getMaster().getName().startswith("SDF")}
-    if scan_flops != on_chain:
-        raise Failure(f"{len(scan_flops - on_chain)} scan flops are on no chain")
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    if scan_flops - spares != on_chain:
+        raise Failure(f"{len(scan_flops - spares - on_chain)} scan flops are on no chain")
+    if spares & on_chain:
+        raise Failure(f"{len(spares & on_chain)} spare flops are on a chain")
+    say(f"{len(spares)} spare flops on no chain")
 
     # Write the table and the shift order
     # Names are written as the netlist and the timer give them, without the database's escapes.

@@ -63,7 +63,7 @@ reason = "hold registers and read data, stable from before the level that qualif
 [frozen]
 start = "build/release10/src/build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.table_disable*", "u_select.l2_table_disable*", "spare_*"]
+except = ["u_regs.table_disable*", "u_select.l2_table_disable*", "spare_*_flop*"]
 reason = "release 1.1 adds the table disable flops of CTRL and of the L1 lookup, and spare cells whose flops take a clock leaf"
 
 # Power at the peak workload
