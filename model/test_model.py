@@ -606,3 +606,131 @@ def test_s4_two_rewinds_of_100_bits():
     history, count = history_bits(bench)
     assert count == 800 & 0xFF
     assert history == (1 << 56) - 1
+
+
+# Table disables
+
+TABLE_DIS = 0x78
+
+
+def climb(bench, pc, values):
+    """Round trips of pc with each value in turn, and the provider of each."""
+    providers = []
+    for value in values:
+        bench.lookup(pc)
+        providers.append(bench.model.peek_queue()[-1]["provider"])
+        bench.idle(1)
+        qid = bench.model.peek_queue()[-1]["qid"]
+        bench.tick(wb0_valid=1, wb0_qid=qid, wb0_value=value)
+        bench.idle(3)
+        bench.tick(cmt_valid=1)
+        bench.idle(3)
+    return providers
+
+
+def test_table_disables_read_back_and_core_reset_clears_them():
+    bench = ready_bench()
+    assert bench.access(0, ID) == 0x4D560002
+    bench.access(1, CTRL, 0xFFFFFFFF)
+    assert bench.access(0, CTRL) == 0x7F
+    bench.access(1, CTRL, 0x28)
+    assert bench.access(0, CTRL) == 0x28
+    bench.reset()
+    assert bench.access(0, CTRL) == 0x7
+
+
+def test_disabled_table_never_hits():
+    bench = ready_bench(fpc=0)
+    pc = 0x0101
+    assert climb(bench, pc, [1, 2, 3, 3]) == [0, 1, 2, 3]
+    assert bench.model.peek_meta(3, 0) == (0x101, 1, 1)
+    for disables, provider in ((0x4, 2), (0x6, 1), (0x7, 0), (0xB, 3), (0x8, 3), (0x0, 3)):
+        bench.access(1, CTRL, 0x3 | disables << 3)
+        bench.lookup(pc)
+        assert bench.model.peek_queue()[-1]["provider"] == provider
+        bench.idle(1)
+        qid = bench.model.peek_queue()[-1]["qid"]
+        bench.tick(wb0_valid=1, wb0_qid=qid, wb0_value=3)
+        bench.idle(4)
+        bench.tick(cmt_valid=1)
+        bench.idle(3)
+
+
+def test_all_tables_disabled_allocate_nothing():
+    bench = ready_bench(ctrl=0x7 | TABLE_DIS, fpc=0)
+    pc = 0x0101
+    assert climb(bench, pc, [1, 2, 3, 4]) == [0, 0, 0, 0]
+    assert all(bench.model.peek_meta(table, 0) == (0, 0, 0) for table in (1, 2, 3, 4))
+    assert bench.model.peek_value(0, 0) == 4
+
+
+def test_provider_disabled_in_flight_is_not_written():
+    bench = ready_bench(fpc=0)
+    pc = 0x0101
+    climb(bench, pc, [1, 2, 2])
+    assert bench.model.peek_meta(2, 0) == (0x101, 1, 1)
+    bench.lookup(pc)
+    assert bench.model.peek_queue()[-1]["provider"] == 2
+    bench.idle(1)
+    qid = bench.model.peek_queue()[-1]["qid"]
+    bench.tick(wb0_valid=1, wb0_qid=qid, wb0_value=5)
+    bench.access(1, CTRL, 0x7 | 0x2 << 3)
+    bench.tick(cmt_valid=1)
+    bench.idle(3)
+    assert bench.model.peek_meta(2, 0) == (0x101, 1, 1)
+    assert bench.model.peek_value(2, 0) == 2
+    assert bench.model.peek_value(0, 0) == 5
+    assert bench.model.peek_meta(3, 0) == (0x101, 0, 0)
+    assert bench.model.peek_value(3, 0) == 5
+
+
+def test_disable_sampled_in_l1_for_providing():
+    bench = ready_bench(fpc=0)
+    pc = 0x0101
+    climb(bench, pc, [1, 1])
+    bench.cfg.update(cfg_req=1, cfg_we=1, cfg_addr=CTRL, cfg_wdata=0x7 | 0x1 << 3)
+    acks = len(bench.acks)
+    first = bench.cycle
+    while len(bench.acks) == acks:
+        bench.tick(lkp_valid=1, lkp_pc=pc)
+    bench.idle(4)
+    written = bench.performed[-1]
+
+    # The lookup of cycle p is in L1 in p + 1, so the lookups before the write's own cycle see T1.
+    providers = [entry["provider"] for entry in bench.model.peek_queue()]
+    before = written - first
+    assert 0 < before < len(providers)
+    assert providers == [1] * before + [0] * (len(providers) - before)
+
+
+def test_r15_disabled_t4_useful_t3_and_repeated_wrong_t2_provider():
+    bench = ready_bench(fpc=0)
+    useful_pc = 0x0101
+    wrong_pc = 0x0202
+    assert climb(bench, useful_pc, [1, 2, 3, 3]) == [0, 1, 2, 3]
+    assert bench.model.peek_meta(3, 0) == (0x101, 1, 1)
+    assert climb(bench, wrong_pc, [4, 5]) == [0, 1]
+    assert bench.model.peek_meta(2, 0) == (0x202, 0, 0)
+    bench.access(1, CTRL, 0x7 | 0x8 << 3)
+
+    # The first wrong T2 provider finds no enabled table free and clears T3's useful bit.
+    assert climb(bench, wrong_pc, [6]) == [2]
+    assert bench.model.peek_meta(3, 0) == (0x101, 1, 0)
+    assert bench.model.peek_meta(4, 0) == (0, 0, 0)
+
+    # The next one allocates into T3.
+    assert climb(bench, wrong_pc, [7]) == [2]
+    assert bench.model.peek_meta(3, 0) == (0x202, 0, 0)
+    assert bench.model.peek_value(3, 0) == 7
+    assert bench.model.peek_meta(4, 0) == (0, 0, 0)
+
+
+def test_no_enabled_later_table_allocates_nothing():
+    bench = ready_bench(fpc=0)
+    pc = 0x0101
+    climb(bench, pc, [1, 2])
+    bench.access(1, CTRL, 0x7 | 0xC << 3)
+    assert climb(bench, pc, [3, 4]) == [2, 2]
+    assert bench.model.peek_meta(2, 0) == (0x101, 0, 0)
+    assert bench.model.peek_value(2, 0) == 4
+    assert all(bench.model.peek_meta(table, 0) == (0, 0, 0) for table in (3, 4))
