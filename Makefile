@@ -27,26 +27,27 @@ PLACE_ODB := $(FLOW)/3_5_place.odb
 CTS_ODB := $(FLOW)/4_cts.odb
 ROUTE_ODB := $(FLOW)/5_1_route.odb
 ECO_ODB := $(FLOW)/5_2_eco.odb
-ROUTED_ODB := $(FLOW)/6_final.odb
-ROUTED_VIEWS := $(FLOW)/6_final.gds $(FLOW)/6_final.def $(FLOW)/6_final.v
+FINAL_ODB := $(FLOW)/6_final.odb
+FINAL_VIEWS := $(FLOW)/6_final.gds $(FLOW)/6_final.def $(FLOW)/6_final.v
 LIBERTY := $(FLOW)/lib/unpacked
 
 # Release 1.1 is release 1.0's database with a functional ECO and spare cells
-RELEASE10 := build/release10
-RELEASE10_COMMIT := 85d5a23e6827088d030c1b269ef3be2881fef82d
+# Its RTL and test changes are eco/release11.patch, which make applies to a copy of the sources.
 RELEASE10_DIGEST := 77b08d532023e079cf2befc2924dfad08c6333f95d6d42e438741c67f8afa75f
-RELEASE10_ODB := $(RELEASE10)/src/build/flow/6_final.odb
-RELEASE10_FLOOR := $(RELEASE10)/src/build/flow/2_floorplan.odb
+RELEASE11 := build/release11
+RELEASE11_SRC := $(RELEASE11)/src
+RELEASE11_SYNTH := $(RELEASE11_SRC)/build/flow/1_synth.v
 PATCH_ODB := $(FLOW)/7_1_patch.odb
 ECO_PLACE_ODB := $(FLOW)/7_2_place.odb
 SPARES_ODB := $(FLOW)/7_3_spares.odb
 ECO_ROUTE_ODB := $(FLOW)/7_4_route.odb
 REPAIR_ODB := $(FLOW)/7_5_repair.odb
-FINAL_ODB := $(FLOW)/8_final.odb
-FINAL_VIEWS := $(FLOW)/8_final.gds $(FLOW)/8_final.def $(FLOW)/8_final.v
+RELEASE11_ODB := $(FLOW)/8_final.odb
+RELEASE11_VIEWS := $(FLOW)/8_final.gds $(FLOW)/8_final.def $(FLOW)/8_final.v
 
-.PHONY: all synth floorplan scan place cts route eco finish release10 patch eco-place spares eco-route repair FORCE
-all: finish
+.PHONY: all synth floorplan scan place cts route eco finish release11-sources release11-synth patch eco-place \
+  spares eco-route repair release11 FORCE
+all: finish release11
 
 synth: $(SYNTH_V)
 floorplan: $(FLOORPLAN_ODB)
@@ -55,13 +56,13 @@ place: $(PLACE_ODB)
 cts: $(CTS_ODB)
 route: $(ROUTE_ODB)
 eco: $(ECO_ODB)
-release10: $(RELEASE10_ODB)
 patch: $(PATCH_ODB)
 eco-place: $(ECO_PLACE_ODB)
 spares: $(SPARES_ODB)
 eco-route: $(ECO_ROUTE_ODB)
 repair: $(REPAIR_ODB)
 finish: $(FINAL_ODB)
+release11: $(RELEASE11_ODB)
 
 FORCE:
 
@@ -158,29 +159,46 @@ $(ECO_ODB): $(STAMPS)/eco
 $(STAMPS)/finish: $(ECO_ODB) FORCE
 	@$(STAMP) $@ $(ECO_ODB) flow/finish.tcl flow/scripts/stream_gds.py $(COMMON) $(SDC_FILES)
 
-$(ROUTED_ODB) $(ROUTED_VIEWS) &: $(STAMPS)/finish
+$(FINAL_ODB) $(FINAL_VIEWS) &: $(STAMPS)/finish
 	$(call run_stage,6_final,ECO_ODB=$(ECO_ODB) SDC=$(SDC) ODB=$(FINAL_ODB) $(OPENROAD) flow/finish.tcl)
 	$(call run_stage,6_gds,$(PYTHON_EXE) flow/scripts/stream_gds.py $(FLOW)/6_final.def $(FLOW)/6_final.gds)
 
-# Release 1.0's final database, built from the release commit in a folder of its own
-# The digest is run 9's. Its recipe runs every time, and is quick once the stages are built.
-$(RELEASE10_ODB) $(RELEASE10_FLOOR) &: FORCE
-	@if [ ! -f $(RELEASE10)/src/Makefile ]; then \
-	  mkdir -p $(RELEASE10)/src && git archive $(RELEASE10_COMMIT) | tar -x -C $(RELEASE10)/src; \
-	fi
-	@$(MAKE) --no-print-directory -C $(RELEASE10)/src finish
-	@if ! echo "$(RELEASE10_DIGEST)  $(RELEASE10_ODB)" | sha256sum --check --status; then \
-	  echo "flow: $(RELEASE10_ODB) differs from release 1.0's"; exit 1; \
-	fi
-	@echo "flow: release 1.0 database matches run 9's digest"
+# Release 1.1 sources: a copy of the tracked files with eco/release11.patch applied and the bench vectors
+# regenerated. The copy is refreshed by content, so that its own stamps see only real changes. The design file
+# for sign-off names the copy's files from the project's root.
+release11-sources: FORCE
+	@rm -rf $(RELEASE11)/new && mkdir -p $(RELEASE11)/new $(RELEASE11_SRC)
+	@git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(RELEASE11)/new
+	@patch --quiet -p1 -d $(RELEASE11)/new < eco/release11.patch
+	@cd $(RELEASE11)/new && python3 tests/gen/make_cases.py > /dev/null
+	@rsync -rc --delete --exclude /build $(RELEASE11)/new/ $(RELEASE11_SRC)/
+	@rm -rf $(RELEASE11)/new
+	@python3 -c 'import json, sys; \
+	root = sys.argv[1] + "/"; settings = json.load(open(root + "design.json")); bench = settings["bench"]; \
+	settings["files"] = [root + name for name in settings["files"]]; settings["model"] = root + settings["model"]; \
+	bench["files"] = [root + name for name in bench["files"]]; bench["data"] = [root + name for name in bench["data"]]; \
+	bench["plusargs"] = [entry + " +cases=" + root + "tests/cases" for entry in bench["plusargs"]]; \
+	json.dump(settings, open(sys.argv[2] + ".new", "w"), indent=2)' $(RELEASE11_SRC) $(RELEASE11)/design.json
+	@if ! cmp -s $(RELEASE11)/design.json.new $(RELEASE11)/design.json; then \
+	  mv $(RELEASE11)/design.json.new $(RELEASE11)/design.json; else rm $(RELEASE11)/design.json.new; fi
+	@echo "flow: release 1.1 sources in $(RELEASE11_SRC)"
 
-# Functional patch
-$(STAMPS)/patch: $(RELEASE10_ODB) $(SYNTH_V) FORCE
-	@$(STAMP) $@ $(RELEASE10_ODB) $(SYNTH_V) flow/eco_patch.py flow/scripts/eco_netlist.py $(COMMON) $(SDC_FILES)
+# Release 1.1 synthesis by the flow's own script, in the copy
+release11-synth: release11-sources
+	@$(MAKE) --no-print-directory -C $(RELEASE11_SRC) synth
+
+$(RELEASE11_SYNTH): release11-synth
+
+# Functional patch of release 1.0's final database, which must equal run 9's
+$(STAMPS)/patch: $(FINAL_ODB) $(RELEASE11_SYNTH) FORCE
+	@$(STAMP) $@ $(FINAL_ODB) $(RELEASE11_SYNTH) flow/eco_patch.py flow/scripts/eco_netlist.py $(COMMON) $(SDC_FILES)
 
 $(PATCH_ODB): $(STAMPS)/patch
+	@if ! echo "$(RELEASE10_DIGEST)  $(FINAL_ODB)" | sha256sum --check --status; then \
+	  echo "flow: $(FINAL_ODB) differs from release 1.0's (run 9)"; exit 1; \
+	fi
 	$(call run_stage,7_1_patch,SDC=$(SDC) openroad -python -no_splash -exit flow/eco_patch.py \
-	  --start $(RELEASE10_ODB) --synth $(SYNTH_V) --liberty "$(FLOW)/lib/*_SS_*.lib" --out $@ \
+	  --start $(FINAL_ODB) --synth $(RELEASE11_SYNTH) --liberty "$(FLOW)/lib/*_SS_*.lib" --out $@ \
 	  --report $(REPORTS)/7_1_patch.txt)
 
 # Placement of the new cells, with every kept cell locked
@@ -199,10 +217,10 @@ $(SPARES_ODB): $(STAMPS)/spares
 
 # Incremental routing of the changed nets
 $(STAMPS)/eco_route: $(SPARES_ODB) FORCE
-	@$(STAMP) $@ $(SPARES_ODB) $(RELEASE10_ODB) flow/eco_route.tcl flow/scripts/eco_changed_nets.py $(COMMON) $(SDC_FILES)
+	@$(STAMP) $@ $(SPARES_ODB) $(FINAL_ODB) flow/eco_route.tcl flow/scripts/eco_changed_nets.py $(COMMON) $(SDC_FILES)
 
 $(ECO_ROUTE_ODB): $(STAMPS)/eco_route
-	$(call run_stage,7_4_route,IN_ODB=$(SPARES_ODB) REFERENCE_ODB=$(RELEASE10_ODB) SDC=$(SDC) ODB=$@ $(OPENROAD) \
+	$(call run_stage,7_4_route,IN_ODB=$(SPARES_ODB) REFERENCE_ODB=$(FINAL_ODB) SDC=$(SDC) ODB=$@ $(OPENROAD) \
 	  flow/eco_route.tcl)
 
 # Timing repair on the routed database
@@ -217,8 +235,8 @@ $(REPAIR_ODB): $(STAMPS)/repair
 $(STAMPS)/eco_finish: $(REPAIR_ODB) FORCE
 	@$(STAMP) $@ $(REPAIR_ODB) flow/eco_finish.tcl flow/scripts/stream_gds.py $(COMMON) $(SDC_FILES)
 
-$(FINAL_ODB) $(FINAL_VIEWS) &: $(STAMPS)/eco_finish
-	$(call run_stage,8_final,IN_ODB=$(REPAIR_ODB) SDC=$(SDC) ODB=$(FINAL_ODB) $(OPENROAD) flow/eco_finish.tcl)
+$(RELEASE11_ODB) $(RELEASE11_VIEWS) &: $(STAMPS)/eco_finish
+	$(call run_stage,8_final,IN_ODB=$(REPAIR_ODB) SDC=$(SDC) ODB=$(RELEASE11_ODB) $(OPENROAD) flow/eco_finish.tcl)
 	$(call run_stage,8_gds,$(PYTHON_EXE) flow/scripts/stream_gds.py $(FLOW)/8_final.def $(FLOW)/8_final.gds)
 
 # Project checks and sign-off

@@ -16,9 +16,11 @@ views: $(MACRO_LIBS)
 $(MACRO_LIBS) &: scripts/strip_macro_liberty.py
 	python3 scripts/strip_macro_liberty.py --out build/views
 
-# Sign-off on the sources
-signoff-quick: $(MACRO_LIBS)
+# Sign-off on the sources, of release 1.0 and of the ECO's patched copy
+ECO_CONFIG ?= signoff/margao_vp_eco.toml
+signoff-quick: $(MACRO_LIBS) release11-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick_eco
 
 # Constraints and taps on the placed database
 early: $(PLACED_ODB) $(MACRO_LIBS)
@@ -33,13 +35,15 @@ check-utilization: $(FLOORPLAN_ODB) $(PLACED_ODB)
 
 checks: check-floorplan check-utilization
 
-# Bench at the smallest queue depth that the specification accepts
-check-depth:
+# Bench at the smallest queue depth that the specification accepts, on both releases
+check-depth: release11-sources
 	python3 tests/depth/run_depth.py --work build/depth
+	$(MAKE) --no-print-directory -C $(RELEASE11_SRC) check-depth
 
 # March C- against the macro models' faults, and the wrong marches on the RTL
-check-march:
+check-march: release11-sources
 	python3 tests/bist/march_faults.py
+	$(MAKE) --no-print-directory -C $(RELEASE11_SRC) check-march
 
 check-march-variants:
 	python3 tests/bist/march_variants.py --work build/bist/variants
@@ -53,13 +57,13 @@ ci: signoff-quick early checks check-depth check-march
 
 # Hand-off views
 HANDOFF ?= build/handoff
-HANDOFF_ODB ?= $(FINAL_ODB)
+HANDOFF_ODB ?= $(RELEASE11_ODB)
 HANDOFF_GDS ?= $(FLOW)/8_final.gds
 HANDOFF_LOGS ?= build/views_out/logs
-HANDOFF_PLACE_LOG ?= $(RELEASE10)/src/build/flow/logs/3_place.log
+HANDOFF_PLACE_LOG ?= $(LOGS)/3_place.log
 ECO_REPORT ?= $(REPORTS)/7_1_patch.txt
 HANDOFF_BUMPS ?= signoff/margao_vp.bumps.toml
-SIGNOFF_OUT ?= build/signoff/margao_vp
+SIGNOFF_OUT ?= build/signoff/margao_vp_eco
 HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF)/$(mode)_$(corner).sdc))
 HANDOFF_LAYOUT := $(HANDOFF)/margao_vp.v $(HANDOFF)/margao_vp.lef $(HANDOFF)/margao_vp.spef
 HANDOFF_LIBERTY := $(HANDOFF)/margao_vp_SS.lib $(HANDOFF)/margao_vp_FF.lib
@@ -99,7 +103,7 @@ readback_timing = $(call read_back,readback_$(1)_$(2),LABEL=$(1)_$(2) WORK=$(REA
   SDC=$(HANDOFF)/$(1)_$(2).sdc sta -no_splash -threads 4 -exit scripts/readback_timing.tcl)
 
 handoff: $(HANDOFF)/margao_vp.gds $(HANDOFF_LAYOUT) $(HANDOFF_LIBERTY) $(HANDOFF_SDC) $(HANDOFF)/margao_vp.pins \
-  $(HANDOFF_SCAN) $(HANDOFF)/ir/figures.json $(HANDOFF_CELLS) $(HANDOFF_MACROS) | $(LIBERTY)
+  $(HANDOFF_SCAN) $(HANDOFF)/spares.tsv $(HANDOFF)/ir/figures.json $(HANDOFF_CELLS) $(HANDOFF_MACROS) | $(LIBERTY)
 	@rm -rf $(READBACK) && mkdir -p $(READBACK)
 	$(call readback_timing,func,SS)
 	$(call readback_timing,func,FF)
@@ -178,6 +182,12 @@ $(HANDOFF_SCAN) &: $(HANDOFF_ODB) $(HANDOFF)/margao_vp.v $(HANDOFF_PLACE_LOG) $(
 	@mkdir -p $(HANDOFF)/scan
 	cp $(HANDOFF_LOGS)/scan/chains.tsv $(HANDOFF_LOGS)/scan/order.txt $(HANDOFF)/scan/
 
+# Spare groups, checked complete and tied as they are listed
+$(HANDOFF)/spares.tsv: $(HANDOFF_ODB) scripts/spare_table.py
+	@mkdir -p $(HANDOFF)
+	$(call run_view,spare_table,openroad -python -no_splash -exit scripts/spare_table.py $(HANDOFF_ODB) --table $@)
+	@tail -n 1 $(HANDOFF_LOGS)/spare_table.log
+
 # Static drop from the last full sign-off run
 # The run must have read this very database, or its drop belongs to another layout.
 $(HANDOFF)/ir/figures.json: FORCE
@@ -204,7 +214,8 @@ $(HANDOFF)/ir/figures.json: FORCE
 # result. A failing own script with a row of its name in signoff/pending counts as open, as signoff treats its own.
 SIGNOFF_LOGS ?= build/checks/signoff
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS := signoff check_scan check_xprop check_floorplan check_utilization_slvt
+SIGNOFF_STEPS := signoff check_scan check_xprop check_floorplan check_utilization_slvt signoff_eco check_scan_eco \
+  check_xprop_eco check_floorplan_eco check_utilization_slvt_eco
 
 # Run one sign-off step with its log, and note its result
 define signoff_step
@@ -215,18 +226,28 @@ define signoff_step
 	echo "signoff: $(1) $$result"
 endef
 
+# Release 1.0, then release 1.1 as the ECO on it
 signoff: $(MACRO_LIBS)
-	$(MAKE) finish
+	$(MAKE) finish release11
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS))
-	$(call signoff_step,check_scan,python3 scripts/check_scan.py $(FLOW)/8_final.v --flow-log $(HANDOFF_PLACE_LOG) \
-	  --inserted $(ECO_REPORT) --work $(SIGNOFF_LOGS)/scan)
-	$(call signoff_step,check_xprop,python3 scripts/check_xprop.py --netlist $(FLOW)/8_final.v \
+	$(call signoff_step,check_scan,python3 scripts/check_scan.py $(FLOW)/6_final.v --flow-log $(LOGS)/3_place.log \
+	  --work $(SIGNOFF_LOGS)/scan)
+	$(call signoff_step,check_xprop,python3 scripts/check_xprop.py --netlist $(FLOW)/6_final.v \
 	  --work $(SIGNOFF_LOGS)/xprop)
-	$(call signoff_step,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(RELEASE10_FLOOR) \
+	$(call signoff_step,check_floorplan,$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN_ODB) \
 	  --placed $(FINAL_ODB))
 	$(call signoff_step,check_utilization_slvt,$(OPENROAD_PYTHON) scripts/check_utilization_slvt.py \
-	  --floorplan $(RELEASE10_FLOOR) --design $(FINAL_ODB))
+	  --floorplan $(FLOORPLAN_ODB) --design $(FINAL_ODB))
+	$(call signoff_step,signoff_eco,signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS))
+	$(call signoff_step,check_scan_eco,python3 scripts/check_scan.py $(FLOW)/8_final.v \
+	  --flow-log $(LOGS)/3_place.log --inserted $(ECO_REPORT) --work $(SIGNOFF_LOGS)/scan_eco)
+	$(call signoff_step,check_xprop_eco,python3 scripts/check_xprop.py --netlist $(FLOW)/8_final.v \
+	  --work $(SIGNOFF_LOGS)/xprop_eco)
+	$(call signoff_step,check_floorplan_eco,$(OPENROAD_PYTHON) scripts/check_floorplan.py \
+	  --floorplan $(FLOORPLAN_ODB) --placed $(RELEASE11_ODB))
+	$(call signoff_step,check_utilization_slvt_eco,$(OPENROAD_PYTHON) scripts/check_utilization_slvt.py \
+	  --floorplan $(FLOORPLAN_ODB) --design $(RELEASE11_ODB))
 	$(signoff_summary)
 
 # Print the results, and fail on any step that failed
@@ -235,8 +256,8 @@ define signoff_summary
 	@echo; printf "%-24s %-8s %s\n" step result seconds; overall=PASS; \
 	for step in $(SIGNOFF_STEPS); do \
 	  read -r result seconds <<< "$$(sed -n "s/^$$step //p" $(SIGNOFF_LOGS)/results.txt)"; \
-	  if [ $$step = signoff ]; then \
-	    verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(SIGNOFF_LOGS)/signoff.log | tail -n 1); \
+	  if [ $$step = signoff ] || [ $$step = signoff_eco ]; then \
+	    verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(SIGNOFF_LOGS)/$$step.log | tail -n 1); \
 	    if [ "$$result" = PASS ]; then result=$${verdict:-FAIL}; elif [ "$$verdict" = ERROR ]; then result=ERROR; fi; \
 	  elif [ "$$result" = FAIL ] && grep -qs "^$$step[[:space:]]" signoff/pending; then \
 	    result=OPEN; \
@@ -264,4 +285,4 @@ drc-windows:
 
 # Layout picture for the records
 picture:
-	ODB=$(FINAL_ODB) OUT=build/margins/margao_vp_routed.jpg openroad -exit -no_init -no_splash scripts/layout_picture.tcl
+	ODB=$(RELEASE11_ODB) OUT=build/margins/margao_vp_routed.jpg openroad -exit -no_init -no_splash scripts/layout_picture.tcl

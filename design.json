@@ -58,7 +58,7 @@
       "+test=queue",
       "+test=registers",
       "+test=bist",
-      "+test=disables +sram_fault",
+      "+test=bist_fault +sram_fault",
       "+test=bist_coupling +sram_fault=coupling",
       "+test=resets",
       "+test=resets_random +verilator+rand+reset+2 +verilator+seed+7",

@@ -19,7 +19,7 @@ VFLUSHES = 0x0A
 COMMITS = 0x0B
 VQ_DEPTH = 0x0C
 
-ID_VALUE = 0x4D560002
+ID_VALUE = 0x4D560001
 CTRL_RESET = 0x00000007
 FPC_RESET = 0x0016C920
 LFSR_RESET = 0xACE1
@@ -27,8 +27,6 @@ LFSR_RESET = 0xACE1
 TRACK_EN = 1
 PRED_EN = 2
 ALLOC_EN = 4
-TABLE_DIS_SHIFT = 3
-CTRL_MASK = 0x7F
 
 ERR_WB_DONE = 1
 ERR_WB_SAME = 2
@@ -505,9 +503,6 @@ class MargaoVP:
     def _count(self):
         return (self.tail - self.head) % self.depth
 
-    def _enabled(self, table):
-        return not self.ctrl >> (TABLE_DIS_SHIFT + table - 1) & 1
-
     # Functional edge, every value below is read before the edge
     def _step(self, inputs, access):
         depth = self.depth
@@ -679,7 +674,7 @@ class MargaoVP:
         if access is not None:
             address, data = access
             if address == CTRL:
-                self.ctrl = data & CTRL_MASK
+                self.ctrl = data & 0x7
             elif address == FPC:
                 self.fpc = data & 0x1FFFFF
             elif address == LFSR:
@@ -746,10 +741,10 @@ class MargaoVP:
         record.done = False
         record.wrong = False
 
-        # Pick the longest hit among the tables enabled in L1
+        # Pick the longest hit
         provider = 0
         for i in (4, 3, 2, 1):
-            if self._enabled(i) and self.tags[i][indices[i - 1]] == tags[i - 1]:
+            if self.tags[i][indices[i - 1]] == tags[i - 1]:
                 provider = i
                 break
         base_value = self.values[0][base_index]
@@ -799,9 +794,9 @@ class MargaoVP:
             writes.resets.append((0, base))
         base_write = (base, confidence)
 
-        # Provider, unless its table is disabled in C1
+        # Provider
         provider = entry.provider
-        if provider and self._enabled(provider):
+        if provider:
             index = entry.indices[provider - 1]
             if correct:
                 if not stale:
@@ -812,9 +807,9 @@ class MargaoVP:
                 writes.values.append((provider, index, result))
                 writes.resets.append((provider, index))
 
-        # Allocation into a longer table, passing over disabled tables and their saved useful bits
+        # Allocation into a longer table
         if entry.wrong and self.ctrl & ALLOC_EN and provider != 4:
-            later = [j for j in range(provider + 1, 5) if self._enabled(j)]
+            later = range(provider + 1, 5)
             target = next((j for j in later if not entry.useful[j - 1]), None)
             if target is not None:
                 index = entry.indices[target - 1]

@@ -83,7 +83,6 @@ module margao_vp #(
   logic                  track_enable;
   logic                  predict_enable;
   logic                  allocate_enable;
-  logic [3:0]            table_disable;
   logic [20:0]           fpc;
   logic                  lfsr_load;
   logic [15:0]           lfsr_load_value;
@@ -274,7 +273,6 @@ module margao_vp #(
     .l1_table_index         (l1_table_index),
     .l1_table_tag           (l1_table_tag),
     .l1_count               (l1_count),
-    .table_disable          (table_disable),
     .base_value             (mem_read_data[1:0]),
     .table_value            (mem_read_data[9:2]),
     .table_meta             (mem_read_data[13:10]),
@@ -418,7 +416,6 @@ module margao_vp #(
     .head_table_index      (head_table_index),
     .head_table_tag        (head_table_tag),
     .allocate_enable       (allocate_enable),
-    .table_disable         (table_disable),
     .fpc                   (fpc),
     .lfsr_load             (lfsr_load),
     .lfsr_load_value       (lfsr_load_value),
@@ -681,7 +678,6 @@ module margao_vp #(
     .track_enable       (track_enable),
     .predict_enable     (predict_enable),
     .allocate_enable    (allocate_enable),
-    .table_disable      (table_disable),
     .fpc                (fpc),
     .lfsr_load          (lfsr_load),
     .lfsr_load_value    (lfsr_load_value),

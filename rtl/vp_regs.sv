@@ -14,7 +14,6 @@ module vp_regs #(
   output logic        track_enable,
   output logic        predict_enable,
   output logic        allocate_enable,
-  output logic [3:0]  table_disable,
   output logic [20:0] fpc,
   output logic        lfsr_load,
   output logic [15:0] lfsr_load_value,
@@ -48,7 +47,7 @@ module vp_regs #(
   localparam logic [7:0] ADDR_COMMITS = 8'h0B;
   localparam logic [7:0] ADDR_VQ_DEPTH = 8'h0C;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D56_0002;
+  localparam logic [31:0] BLOCK_ID = 32'h4D56_0001;
   localparam logic [20:0] FPC_RESET = 21'h16_C920;
 
   logic        request_synced;
@@ -114,7 +113,7 @@ module vp_regs #(
   always_comb begin
     case (hold_addr)
       ADDR_ID: register_value = BLOCK_ID;
-      ADDR_CTRL: register_value = {25'b0, table_disable, allocate_enable, predict_enable, track_enable};
+      ADDR_CTRL: register_value = {29'b0, allocate_enable, predict_enable, track_enable};
       ADDR_FPC: register_value = {11'b0, fpc};
       ADDR_LFSR: register_value = {16'b0, lfsr_state};
       ADDR_BIST: register_value = {28'b0, |bist_fail, bist_done, bist_busy, 1'b0};
@@ -143,12 +142,10 @@ module vp_regs #(
       track_enable <= 1'b1;
       predict_enable <= 1'b1;
       allocate_enable <= 1'b1;
-      table_disable <= 4'd0;
     end else if (write && hold_addr == ADDR_CTRL) begin
       track_enable <= hold_wdata[0];
       predict_enable <= hold_wdata[1];
       allocate_enable <= hold_wdata[2];
-      table_disable <= hold_wdata[6:3];
     end
   end
 

@@ -11,7 +11,6 @@ module vp_select (
   input  logic [3:0][7:0]       l1_table_index,
   input  logic [3:0][11:0]      l1_table_tag,
   input  logic [7:0]            l1_count,
-  input  logic [3:0]            table_disable,
 
   // Table read data in L2
   input  logic [1:0][63:0]      base_value,
@@ -54,7 +53,6 @@ module vp_select (
   logic [3:0][7:0]    l2_table_index;
   logic [3:0][11:0]   l2_table_tag;
   logic [7:0]         l2_count;
-  logic [3:0]         l2_table_disable;
 
   logic [3:0][15:0]   slot;
   logic [3:0]         hit;
@@ -127,16 +125,13 @@ module vp_select (
     l2_base_index <= l1_base_index;
     l2_table_index <= l1_table_index;
     l2_table_tag <= l1_table_tag;
-    l2_table_disable <= table_disable;
     l2_count <= l1_count;
   end
 
   // Pick each table's slot and value half
-  // A disabled table's flag comes from a flop beside its tag, so it enters the compare early and adds no level
-  // after the compare's result.
   for (genvar t = 0; t < 4; t++) begin : table_read
     assign slot[t] = table_meta[t][16 * l2_table_index[t][1:0] +: 16];
-    assign hit[t] = (slot[t][15:4] == l2_table_tag[t]) & ~l2_table_disable[t];
+    assign hit[t] = slot[t][15:4] == l2_table_tag[t];
     assign candidate[t] = table_value[t][l2_table_index[t][7]];
     assign useful[t] = slot[t][0];
   end

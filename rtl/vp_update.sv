@@ -20,7 +20,6 @@ module vp_update (
 
   // Settings
   input  logic             allocate_enable,
-  input  logic [3:0]       table_disable,
   input  logic [20:0]      fpc,
   input  logic             lfsr_load,
   input  logic [15:0]      lfsr_load_value,
@@ -126,11 +125,10 @@ module vp_update (
   assign alloc_try = provider_reset & allocate_enable;
 
   // Find the allocation target after the provider
-  // When every later enabled table is useful, their useful bits are cleared instead. A disabled table is never
-  // written, and its saved useful bit is ignored.
+  // When every later table is useful, their useful bits are cleared instead.
   for (genvar t = 0; t < 4; t++) begin : table_decision
-    assign provider_table[t] = (head_provider == 3'(t + 1)) & ~table_disable[t];
-    assign later[t] = (head_provider < 3'(t + 1)) & ~table_disable[t];
+    assign provider_table[t] = head_provider == 3'(t + 1);
+    assign later[t] = head_provider < 3'(t + 1);
     assign free[t] = later[t] & ~head_useful[t];
     assign provider_update[t] = provider_table[t] & provider_train;
     assign table_reset[t] = (provider_table[t] & provider_reset) | (alloc_try & target[t]);

@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/8_final.odb"
-gds = "build/flow/8_final.gds"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 # Modes
 [[mode]]
@@ -56,15 +56,6 @@ reason = "request and acknowledge levels of the register port handshake, each he
 scheme = "qualified"
 from = ["u_cfg_port.hold_*", "u_regs.read_data*"]
 reason = "hold registers and read data, stable from before the level that qualifies them rises until it falls"
-
-# Release 1.1 is an ECO on release 1.0's final database
-# The patch's new flops and the spare flops hang on leaves of the core clock tree. Fill is removed before the
-# patch and put back after routing, so fill cells under new cells are gone.
-[frozen]
-start = "build/release10/src/build/flow/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.table_disable*", "u_select.l2_table_disable*", "spare_*_flop*"]
-reason = "release 1.1 adds the table disable flops of CTRL and of the L1 lookup, and spare cells whose flops take a clock leaf"
 
 # Power at the peak workload
 [power]

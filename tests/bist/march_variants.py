@@ -38,10 +38,8 @@ VARIANTS = [
 ] + [("element %d left out" % k, left_out(k)) for k in range(6)]
 
 
-# The stuck-fault BIST sections open the disables run
 def bist_runs(settings):
-    runs = [entry for entry in settings["bench"]["plusargs"]
-            if entry.split()[0].startswith(("+test=bist", "+test=disables"))]
+    runs = [entry for entry in settings["bench"]["plusargs"] if entry.split()[0].startswith("+test=bist")]
     if not runs:
         raise Failure("design.json lists no BIST run")
     return runs

@@ -120,8 +120,10 @@ def build_good(name, generator, description):
     return h.text()
 
 
-def fault_sections(h):
-    """BIST twice over the stuck bit of the metadata macro models, then T4 entries 37 and 5 trained."""
+def build_fault(name, generator, description):
+    h = Harness(name, generator, description, sram_fault=True)
+    power_up(h)
+
     h.section("bist_fault_run")
     h.write(CTRL, 0)
     h.write(BIST, START)
@@ -156,6 +158,8 @@ def fault_sections(h):
             h.check(predicted == (lookup == first_prediction),
                     "entry %d predicted %s lookup %d" % (index, "at" if predicted else "not at", lookup))
     h.read(ERR, expect=0)
+    h.run(16)
+    return h.text()
 
 
 def pc_for_entry(h, program, index):
@@ -214,6 +218,7 @@ def build_coupling(name, generator, description):
 
 CASES = {
     "bist": ("BIST refusal, a passing run and the tables it leaves", build_good),
+    "bist_fault": ("BIST with a stuck bit in the four metadata macros (run with +sram_fault)", build_fault),
     "bist_coupling": ("BIST with a coupling fault in nine value macros (run with +sram_fault=coupling)",
                       build_coupling),
 }

@@ -4,13 +4,13 @@ import random
 
 from harness import Harness, VQ_DEPTH
 from hashing import pc_with_base
-from scenario import (BIST, BIST_FAIL, BLOCK_ID, COMMITS, CTRL, CTRL_ALL, CTRL_MASK, ERR, FPC, ID, LFSR,
-                      LOOKUPS, PREDICTIONS, PRED_EN, STATUS, TRACK_EN, VFLUSHES, VQ_DEPTH_REG, Scripted, power_up,
-                      random_value, settle)
+from scenario import (BIST, BIST_FAIL, COMMITS, CTRL, CTRL_ALL, ERR, FPC, ID, LFSR, LOOKUPS, PREDICTIONS,
+                      PRED_EN, STATUS, TRACK_EN, VFLUSHES, VQ_DEPTH_REG, Scripted, power_up, random_value,
+                      settle)
 
-RESET_VALUES = {ID: BLOCK_ID, CTRL: 0x7, FPC: 0x0016C920, LFSR: 0xACE1, BIST: 0, BIST_FAIL: 0, ERR: 0,
+RESET_VALUES = {ID: 0x4D560001, CTRL: 0x7, FPC: 0x0016C920, LFSR: 0xACE1, BIST: 0, BIST_FAIL: 0, ERR: 0,
                 STATUS: 0, LOOKUPS: 0, PREDICTIONS: 0, VFLUSHES: 0, COMMITS: 0, VQ_DEPTH_REG: VQ_DEPTH}
-WRITABLE = {CTRL: CTRL_MASK, FPC: 0x1FFFFF, LFSR: 0xFFFF, LOOKUPS: 0xFFFFFFFF, PREDICTIONS: 0xFFFFFFFF,
+WRITABLE = {CTRL: 0x7, FPC: 0x1FFFFF, LFSR: 0xFFFF, LOOKUPS: 0xFFFFFFFF, PREDICTIONS: 0xFFFFFFFF,
             VFLUSHES: 0xFFFFFFFF, COMMITS: 0xFFFFFFFF}
 UNMAPPED = (0x0D, 0x0E, 0x0F, 0x10, 0x1F, 0x3F, 0x40, 0x7F, 0x80, 0xAA, 0xFE, 0xFF)
 

@@ -5,7 +5,7 @@ import random
 from case_random import LoopProgram
 from harness import Harness
 from hashing import base_index, fold, indices, tags
-from scenario import (BLOCK_ID, CTRL, CTRL_ALL, ERR, FPC, ID, LFSR, LOOKUPS, STATUS, TRACK_EN, PRED_EN, Scripted,
+from scenario import (CTRL, CTRL_ALL, ERR, FPC, ID, LFSR, LOOKUPS, STATUS, TRACK_EN, PRED_EN, Scripted,
                       fpc_value, power_up, random_value, settle)
 
 CORE_MIN = 4
@@ -107,7 +107,7 @@ def build_resets(name, generator, description):
     h.run_until(lambda: follow.done, 400, "read after the register-port reset")
     h.check(follow.start == h.port.reset_end + 2,
             "the first request came in cfg_clk cycle %s, r is %d" % (follow.start, h.port.reset_end))
-    h.check(follow.rdata == BLOCK_ID, "ID after the register-port reset")
+    h.check(follow.rdata == 0x4D560001, "ID after the register-port reset")
     h.run(100)
     stop_traffic(h, program)
     h.read(ERR, expect=0)
@@ -255,7 +255,7 @@ def build_random_start(name, generator, description):
     wait_init(h, r)
     h.run_until(lambda: not h.port.busy() and h.port.reset_left == 0 and h.port.gap_left == 0, 200,
                 "register port reset")
-    h.read(ID, expect=BLOCK_ID)
+    h.read(ID, expect=0x4D560001)
     h.read(CTRL, expect=CTRL_ALL)
     h.read(ERR, expect=0)
 

@@ -14,7 +14,7 @@ import harness  # noqa: E402
 from harness import ROOT, BenchError  # noqa: E402
 
 MODULES = ["case_workload", "case_random", "case_queue", "case_registers", "case_bist", "case_resets",
-           "case_review", "case_tables", "case_disables"]
+           "case_review", "case_tables"]
 
 
 # Import the cases after the queue depth is set, since they read it at import

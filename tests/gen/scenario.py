@@ -17,22 +17,13 @@ VFLUSHES = 0x0A
 COMMITS = 0x0B
 VQ_DEPTH_REG = 0x0C
 
-BLOCK_ID = 0x4D560002
-
 TRACK_EN = 1
 PRED_EN = 2
 ALLOC_EN = 4
 CTRL_ALL = TRACK_EN | PRED_EN | ALLOC_EN
-TABLE_DIS_ALL = 0x78
-CTRL_MASK = CTRL_ALL | TABLE_DIS_ALL
 INIT_CYCLES = 64
 
 MASK64 = (1 << 64) - 1
-
-
-def table_disable(*tables):
-    """CTRL.TABLE_DIS bits of the tagged tables given (1 to 4)."""
-    return sum(1 << (table + 2) for table in tables)
 
 
 def random_value(rng):
