@@ -374,7 +374,7 @@ def compare_points(simulation, netlist, timing, block, t, note):
     # Results: nets that leave the region and follow the compare
     # Slot bits that no tag reaches (confidence and useful), and tags that no slot reaches, leave it too.
     results = {}
-    for net in region:
+    for net in sorted(region):
         leaves = any(any(pins.get(o) not in region for o in netlist.output_pins[master])
                      for master, pins in (netlist.instances[name] for name, pin in netlist.loads.get(net, ())))
         if not leaves or not tags.get(net) or net not in read:
@@ -390,7 +390,7 @@ def compare_points(simulation, netlist, timing, block, t, note):
 
     # Candidates: nets whose constant value gives every result they reach its value on a miss
     candidates = []
-    for net in region:
+    for net in sorted(region):
         reach = [r for r in simulation.fanout(net, region) | {net} if r in results]
         if not reach:
             continue
@@ -399,7 +399,7 @@ def compare_points(simulation, netlist, timing, block, t, note):
             if all(simulation.value(r, values) == results[r] for r in reach):
                 candidates.append((slack_of(timing, block, net), net, constant, set(reach)))
                 break
-    candidates.sort(key=lambda c: -c[0])
+    candidates.sort(key=lambda c: (-c[0], c[1]))
 
     # Cover every result, taking the points with the most slack first
     points, covered = [], set()
