@@ -5,7 +5,12 @@ The plan was reviewed before any design work by working concrete cases through i
 against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's
 own hazards. Each finding below was shown with a failing case. The plan and the specification (:doc:`plan`,
 :doc:`interface`) carry the fixes, and the last column names the test or run that covers each one. A second
-reading of the plan added cases S1 to S4.
+reading of the plan added cases S1 to S4. Release 1.1, which adds the table disables by a functional ECO on the
+signed-off layout, had the same review of its plan against the requirements and the released specification,
+which found R12 to R15. Three lesser points went into the documents without a row of their own. Spare flops
+are left free of dont_touch and take a clock leaf of the core tree in the ECO. A core reset clears
+``TABLE_DIS`` and ``BIST_FAIL``, and software writes the disables again after it. A skipped read of a disabled
+table would use the compare's own L1 sample, and the design skips none.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +115,46 @@ reading of the plan added cases S1 to S4.
      - The history is a shift register that rewinds by shifting down, so positions without a true bit read
        zero after any number of rewinds.
      - Bench run ``review``, section ``S4_two_100_bit_rewinds``.
+   * - R12
+     - Software written for release 1.0 writes ``CTRL`` = 0 for BIST and ``CTRL`` = 0x7 after it, and the
+       testbench's BIST and queue cases also write ``CTRL`` with bits 3 to 6 at 0. With per-table enables at
+       those bits that reset to 1, both writes switch off every tagged table, and only the base table predicts
+       from then on.
+     - High
+     - The bits are disables (``TABLE_DIS``) that reset to 0. ``CTRL`` still resets to 0x00000007, and a write
+       of zeros there keeps every table in service.
+     - Bench run ``disables``, section ``disables_r12_old_constants`` (the 1.0 writes around BIST, then each of
+       T1 to T4 provides), and runs ``bist`` and ``queue``, whose vectors are those of release 1.0.
+   * - R13
+     - Forcing a miss after each table's compare result adds a gate level to the L2 path (macro read, compare,
+       longest hit, value mux), about 15.5 ps at SS by estimate. Copying the fan-in cones of ``l3_provider``,
+       ``l3_confidence`` and ``l3_value`` into the patch puts about 8,000 unrepaired select cells back into a
+       locked layout at 64% utilization.
+     - High
+     - Each table's disable is registered in L1 beside its lookup tag and enters the tag compare as an early
+       input. The patch is the smallest change, inserted into the 1.0 netlist by a script that finds its points
+       by query, and keeps the 1.0 select cone. ``equiv`` proves it against the 1.1 RTL as the flow synthesizes
+       it, and L2 is timed first.
+     - The ECO's patch report ``7_1_patch.txt`` (86 cells added, each compare gated at points with slack, the
+       1.0 select cone kept), and the L2 select and W2 pick rows of the margin table in run 10.
+   * - R14
+     - The ECO repair upsizes a kept driver to a wider cell, and detailed placement moves it to a legal site.
+       The ``frozen`` check fails on any start cell that moved, and only removed cells and added flops were
+       listed as exceptions.
+     - High
+     - A kept cell is resized only where the larger cell fits without moving, and a buffer is inserted
+       otherwise. Kept cells stay locked.
+     - Sign-off's ``frozen`` check in run 10 with placement kept, and its ``cells_moved`` figure of 0 in the run
+       record.
+   * - R15
+     - ``u_t4_meta`` fails BIST and T4 is disabled. Its rows stay cleared, so every lookup saves a T4 useful bit
+       of 0. A wrong T2 provider with T3 useful finds no enabled target, and since T4 counts as not useful the
+       useful bits are not cleared either. T3 keeps its useful bit and the instruction never gets a longer
+       entry.
+     - High
+     - The useful bits saved from disabled tables are ignored. The target is the first enabled later table with
+       useful 0. With none, every enabled later table has its useful bit cleared, and with no enabled later
+       table nothing is written.
+     - Bench run ``disables``, section ``disables_r15`` (T4 disabled, T3 useful, a wrong T2 provider twice,
+       checked against the model: the first commit clears the useful bit of T3 and the second allocates into
+       T3).

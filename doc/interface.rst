@@ -224,6 +224,11 @@ BIST start during traffic                   Refused unless ``TRACK_EN`` and ``PR
 Register write and traffic                  A write takes effect at the end of the core cycle in which it
                                             is performed. For lookups or commits near that cycle the order
                                             is free, so change enables with the core idle.
+``TABLE_DIS`` write and traffic             A lookup or commit presented in the cycle in which the write is
+                                            performed, or later, uses the new disables, and one presented
+                                            earlier uses the old ones. The register port does not show that
+                                            cycle, so for software the order is free, and the disables are
+                                            changed with the core idle as above.
 Register access during a core reset         Held and performed once after the reset, if not performed
                                             before it. Never performed twice.
 Register access during a register-port      May or may not be performed, and never twice. ``cfg_ack`` does
@@ -253,8 +258,9 @@ fields.
 ======= =============== ====== ============ ===============================================================
 Address Name            Access Reset        Fields
 ======= =============== ====== ============ ===============================================================
-0x00    ``ID``          RO     0x4D560001   Block identifier
-0x01    ``CTRL``        RW     0x00000007   [0] ``TRACK_EN``, [1] ``PRED_EN``, [2] ``ALLOC_EN``
+0x00    ``ID``          RO     0x4D560002   Block identifier, [7:0] the revision
+0x01    ``CTRL``        RW     0x00000007   [0] ``TRACK_EN``, [1] ``PRED_EN``, [2] ``ALLOC_EN``,
+                                            [6:3] ``TABLE_DIS``, one bit for each of T1 to T4
 0x02    ``FPC``         RW     0x0016C920   [3k+2:3k] ``P``\ *k* for *k* = 0 to 6, the increment
                                             probability 2\ :sup:`-P` from confidence *k* to *k* + 1
 0x03    ``LFSR``        RW     0x0000ACE1   [15:0] the LFSR state. A write loads it, and a write of zero
@@ -279,6 +285,50 @@ the end of that cycle. The four counters are 32 bits wide, wrap, and load the wr
 wins over its event in the same cycle, which is then not counted. ``ERR`` bits are sticky, cleared by writing 1,
 and an event in the cycle of the clearing write wins. A write to ``LFSR`` in the cycle of a commit wins over the
 step. ``DONE`` and ``BIST_FAIL`` are cleared when a BIST starts.
+
+Table disables
+--------------
+
+A tagged table is taken out of service by setting its bit of ``CTRL.TABLE_DIS``, from bit 3 for T1 to bit 6
+for T4. The base table is always in service. A disabled table behaves as follows.
+
+- It never hits. The provider is the longest hit among the enabled tables, or the base table when none of them
+  hits, and the prediction takes that provider's value and confidence.
+- It is never written at commit. Its entries are not trained or reset, nothing is allocated into it, and its
+  useful bits are not cleared.
+- The useful bit that a lookup saved from it is ignored when a commit chooses an allocation target or clears
+  useful bits. The rule is in :doc:`plan`, section *Commit training*.
+
+The macros of a disabled table are still read by every lookup. A lookup presented in cycle *p* takes its
+provider from the tables enabled in cycle *p* + 1 (L1). A commit presented in cycle *n* writes only the tables
+enabled in cycle *n* + 1 (C1), and this holds for its writes that land at the end of cycle *n* + 2 as well. An
+entry whose provider has been disabled since its lookup therefore trains the base table as usual, writes nothing
+into its provider, and allocates into an enabled later table when it was wrong.
+
+BIST and the table initialization ignore ``TABLE_DIS``. BIST tests every macro, and the initialization clears
+every metadata row, of disabled tables too. A core reset clears ``TABLE_DIS`` together with ``BIST_FAIL``, so
+every table is back in service after it, and you must write the disables again after each core reset (or run
+BIST again to find them). Release 1.0 ignored writes to bits 3 to 6 and read them as 0, so software written
+for it writes zeros there and keeps every table in service. Read the revision in ``ID``\ [7:0] (2 here) to
+learn whether ``TABLE_DIS`` exists.
+
+After a BIST with ``BIST.FAIL`` set, answer each bit of ``BIST_FAIL`` as follows.
+
+============== ==================================================== ===========================================
+``BIST_FAIL``  Macros                                               Action
+============== ==================================================== ===========================================
+0, 1           ``u_base_val0``, ``u_base_val1``                     ``PRED_EN`` = 0, as in release 1.0
+2, 3, 10       ``u_t1_val0``, ``u_t1_val1``, ``u_t1_meta``          ``CTRL``\ [3] = 1 (T1)
+4, 5, 11       ``u_t2_val0``, ``u_t2_val1``, ``u_t2_meta``          ``CTRL``\ [4] = 1 (T2)
+6, 7, 12       ``u_t3_val0``, ``u_t3_val1``, ``u_t3_meta``          ``CTRL``\ [5] = 1 (T3)
+8, 9, 13       ``u_t4_val0``, ``u_t4_val1``, ``u_t4_meta``          ``CTRL``\ [6] = 1 (T4)
+============== ==================================================== ===========================================
+
+A ``CTRL`` write sets all seven bits, so write the disables together with the enables you want. BIST leaves
+``TRACK_EN`` and ``PRED_EN`` at 0 and the queue empty. From there, write ``CTRL`` first with the disables and
+the enables still at 0, and then with the enables set. A single write that sets ``TRACK_EN`` and the disables
+together can track up to two lookups that chose their provider with the old disables, because ``TRACK_EN`` is
+sampled in L3 and the disables in L1.
 
 Resets
 ------

@@ -7,7 +7,7 @@ four tagged tables, the longest tag hit provides a 64-bit value, and a tracked l
 to rename as a prediction with its queue ID. Every tracked lookup stays in the validation queue until commit.
 Two writeback results per cycle are compared with their predictions, a wrong used prediction flushes the
 younger instructions, and commit trains the tables. Memory BIST tests every macro, and a register port on its
-own clock sets enables and thresholds.
+own clock sets enables, table disables and thresholds.
 
 What is seen at the ports and registers is in :doc:`interface`. This document gives the function behind it,
 the pipeline, the memories, the floorplan, the clocking and the budgets.
@@ -41,7 +41,7 @@ Pipeline     Stage   Work
 ============ ======= ===================================================================================
 Lookup       L0      Register the lookup and the outcome bits at the pins.
              L1      Hash with the history that includes this cycle's bits, drive the macro read
-                     addresses, read the base confidence.
+                     addresses, read the base confidence, register the table disables.
              L2      Macro read out (218 ps typical), slot mux, tag compare, longest hit, value select.
              L3      Tracking and confidence decision, base comparison, allocation, prediction registers.
 Writeback    W0      Register both results at the pins.
@@ -50,8 +50,8 @@ Writeback    W0      Register both results at the pins.
              W2      Qualify, choose the oldest wrong used prediction, resolve against the branch flush,
                      squash, rewind, flush register.
 Commit       C0      Register ``cmt_valid`` at the pins.
-             C1      Read and remove the head, training decision, base confidence, LFSR step, register
-                     the table writes.
+             C1      Read and remove the head, training decision with the table disables, base
+                     confidence, LFSR step, register the table writes.
              C2      Table writes land, and stale marking of every reader of a reset entry.
 ============ ======= ===================================================================================
 
@@ -98,9 +98,10 @@ Tag of Ti    fold(``lkp_pc``, 48, 12) ^ fold(*G*, *L*\ :sub:`i`, 12) ^ (fold(*G*
 Provider
 ~~~~~~~~
 
-Ti hits when the tag in its slot equals the lookup's tag. The provider is the hitting table with the largest
-*i*, or the base table when none hits. The prediction is the provider's value and confidence. L3 also records
-whether the base value equals the provider's value (always true when the base provides).
+Ti hits when it is enabled (its ``CTRL.TABLE_DIS`` bit sampled in L1 is 0) and the tag in its slot equals the
+lookup's tag. The provider is the hitting table with the largest *i*, or the base table when none hits. The
+prediction is the provider's value and confidence. L3 also records whether the base value equals the provider's
+value (always true when the base provides).
 
 Validation queue
 ----------------
@@ -161,18 +162,23 @@ Base table, entry *b* = base index, on every commit of a written-back entry:
   - A commit with *base_correct* low resets entry *b*.
 
 Provider Ti (*i* from 1 to 4), entry *e* = index of Ti:
+  - Ti disabled in C1, which a provider can be when it was disabled after the lookup: no write. The cases
+    below are those of an enabled Ti.
   - *correct* and not *stale*: the slot's confidence takes inc(saved confidence, *r*\ :sub:`p`) and the
     useful bit takes 1.
   - *correct* and *stale*: no write.
   - wrong, stale or not: confidence 0, useful 0, and the value table takes the result at *e*. This resets
-    entry *e*. A wrong prediction therefore always clears the confidence of the entry it read.
+    entry *e*. A wrong prediction therefore always clears the confidence of the entry it read, unless its
+    table has been disabled since.
 
-Allocation, when the prediction was wrong, ``ALLOC_EN`` is 1 and the provider is not T4:
-  - The target is the first table Tj after the provider (*j* from provider + 1 to 4) whose useful bit saved
-    at lookup is 0. Its slot takes the lookup's tag, confidence 0 and useful 0, and its value table takes the
-    result. This resets that entry.
-  - When every later table was useful, each of them has its useful bit cleared instead, by a masked write of
-    that bit alone.
+Allocation, when the prediction was wrong and ``ALLOC_EN`` is 1:
+  - Only the tables Tj after the provider (*j* from provider + 1 to 4) that are enabled in C1 take part, and
+    the useful bits saved from the disabled ones are ignored.
+  - The target is the first enabled later table whose useful bit saved at lookup is 0. Its slot takes the
+    lookup's tag, confidence 0 and useful 0, and its value table takes the result. This resets that entry.
+  - When there is no such table but at least one enabled table follows the provider, each enabled later table
+    has its useful bit cleared instead, by a masked write of that bit alone.
+  - When no enabled table follows the provider, which is always so for T4, nothing is allocated or cleared.
 
 Every metadata write is masked to the bits it changes, so the other three slots of the row keep their
 contents. A commit writes each macro at most once.
@@ -195,6 +201,59 @@ later. In C2 the reset writes are compared with the indices of every entry in fl
 L2 and L3 (L1 reads at the same edge and gets the old data), and of the head decided in C1 in the same cycle.
 A write that only raises a confidence or changes useful bits marks nothing, because a copy that misses such a
 write loses an increment at worst.
+
+Table disables
+--------------
+
+``CTRL.TABLE_DIS`` holds one disable for each tagged table, so that software can take a table with a failing
+macro out of service (:doc:`interface`, section *Table disables*). The disables act in the select unit for
+providing and in the update unit for writing. The macro reads, BIST and the initialization are unchanged.
+
+Select unit
+  Each table's disable is registered at the end of L1 (``l2_table_disable``), beside that table's lookup tag
+  (``l2_table_tag``). In L2 it enters the tag compare as an early input, and a disabled table gives no hit
+  whatever its slot holds. The flop is stable from the start of L2 while the slot arrives after the macro read,
+  so nothing is added after the compare's result, and the longest-hit priority and the value mux are those of
+  release 1.0. The ECO on the routed 1.0 database gates each compare at points inside it that have slack and
+  keeps the 1.0 select cone. The macros of a disabled table are still read, and the lookup saves its useful bit
+  like any other.
+Update unit
+  The training decision in C1 takes ``table_disable`` straight from the ``CTRL`` flops, with no copy of its own.
+  A disabled provider is not trained or reset, and the allocation search and the useful-bit clearing see only
+  the enabled later tables (*Commit training*). The C2 write registers hold what C1 decided, so a write landing
+  in C2 is not checked against the disables again.
+
+A ``CTRL`` write is performed in the ``clk`` cycle *k* in which *perform* and the held ``cfg_we`` are both high
+(*Register port crossing*), and the disable flops take the new bits at the end of cycle *k*. A lookup samples
+them at the edge that ends its L1, and a commit uses them during its C1. A lookup or commit whose L1 or C1 is
+cycle *k* + 1 or later therefore uses the new bits, and one whose L1 or C1 is cycle *k* or earlier the old ones.
+Work in each stage in cycle *k* meets the write as follows.
+
+========= ========= =====================================================================================
+Stage     Disables  Outcome
+========= ========= =====================================================================================
+L0        New       Its L1 is cycle *k* + 1.
+L1        Old       ``l2_table_disable`` is loaded at the same edge as the ``CTRL`` flops, so it takes the
+                    value they hold in cycle *k*.
+L2        Old       The compare uses the bits sampled at the end of cycle *k* - 1.
+L3        Old       The provider is already chosen.
+C0        New       Its C1 is cycle *k* + 1.
+C1        Old       The decision uses the bits of cycle *k*, and its table writes land at the end of cycle
+                    *k* + 1. A table that the write disables can thus take this one commit's write after the
+                    disable, and a table that it enables is not written by this commit.
+C2        Old       The writes were decided in cycle *k* - 1 and land at the same edge as the new bits.
+========= ========= =====================================================================================
+
+A lookup in L1 to L3 in cycle *k* commits later with the new bits, like any entry in flight. An entry whose
+provider is now disabled trains the base table and writes nothing into its provider, and a wrong one allocates
+into an enabled later table. An entry looked up while a table was disabled can allocate into that table once it
+is enabled, since its useful bit was saved from the slot all the same. ``TRACK_EN`` and ``PRED_EN`` are sampled
+in L3, so a write that sets ``TRACK_EN`` with new disables tracks the lookups in L1 and L2 in cycle *k* with the
+old ones. The reference model samples the disables at the same points.
+
+In ``clk`` cycles the outcome is fixed in every stage. Software can't see cycle *k*, because the request reaches
+the core through a synchronizer, so for software the order is free, and the disables are changed with the core
+idle.
 
 History
 -------
@@ -232,7 +291,8 @@ Bits   Macros
 ====== ======================================================================================
 
 BIST starts only with ``TRACK_EN`` and ``PRED_EN`` at 0 and the queue empty. No lookup is tracked while BIST or
-the initialization runs. The macro input muxes sit in front of each macro's pins.
+the initialization runs. Both ignore ``TABLE_DIS``, so the macros of a disabled table are tested and its metadata
+rows are cleared like the others. The macro input muxes sit in front of each macro's pins.
 
 Register port crossing
 ----------------------
