@@ -281,7 +281,8 @@ margins:
 # Windows that sign-off's drc draws have covered, over the runs named in DRC_RUNS
 DRC_RUNS ?= $(SIGNOFF_OUT)
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --gds $(FLOW)/8_final.gds --json build/margins/drc_windows.json
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --gds $(FLOW)/8_final.gds --json build/margins/drc_windows.json \
+	  --added $(FLOW)/6_final.def $(FLOW)/8_final.def
 
 # Layout picture for the records
 picture:

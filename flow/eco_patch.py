@@ -87,9 +87,9 @@ class Patch:
     def move_loads(self, old, new, exclude):
         """Move every load of a net onto a new net, apart from the new cell that reads it"""
         for iterm in list(old.getITerms()):
-            if iterm.isOutputSignal() or iterm.getInst().getName() in exclude:
+            if iterm.isOutputSignal() or plain(iterm.getInst().getName()) in exclude:
                 continue
-            self.move_pin(iterm.getInst().getName(), iterm.getMTerm().getName(), new)
+            self.move_pin(plain(iterm.getInst().getName()), iterm.getMTerm().getName(), new)
 
 
 def main():
@@ -119,6 +119,9 @@ def main():
     timing = Timing(design)
     patch = Patch(block, design, report)
 
+    # Setup slack at every driver, read before any edit
+    slacks = driver_slacks(block, timing)
+
     # Remove the fill
     fill_masters = set(design.evalTclString("return $fill_cells").split())
     fill = [inst for inst in block.getInsts() if inst.getMaster().getName() in fill_masters]
@@ -136,8 +139,12 @@ def main():
         simulation.value(net)
 
     # Registers and ports the patch starts from
+    # Registers are tapped on the copy of their output with the most slack, so that the new loads stay off the
+    # paths of release 1.0. The core reset's QN drives a tree of buffers across the die.
     def qn(name):
-        return patch.net_of(name, "QN")
+        net = quiet_copy(block, patch.net_of(name, "QN"), slacks)
+        note("tap: %s/QN on net %s, slack %.1f ps" % (name, plain(net.getName()), slacks.get(plain(net.getName()), 0)))
+        return net
 
     request_n = qn("u_regs.u_request_sync.stage2_reg")
     ack_n = qn("u_regs.ack_level_reg")
@@ -220,39 +227,49 @@ def main():
 
     # Force a miss into each copy of each tag compare, at its input with the most slack
     for t in range(TABLES):
-        points = compare_points(simulation, netlist, timing, block, t, note)
+        points = compare_points(simulation, netlist, slacks, t, note)
         for number, (net_name, constant, slack) in enumerate(points):
             net = block.findNet(escape(net_name)) or fail("no net " + net_name)
             if constant == 0:
-                gated = patch.gate("AND2x2_ASAP7_75t_R", "hit_enable_%d_%d" % (t, number), {
+                gated = patch.gate("AND2x2_ASAP7_75t_SL", "hit_enable_%d_%d" % (t, number), {
                     "A": net, "B": lookup_enable[t]})
             else:
                 if lookup_disable[t] is None:
                     lookup_disable[t] = patch.gate("INVx1_ASAP7_75t_R", "l2_table_disable_%d" % t, {
                         "A": lookup_enable[t]})
-                gated = patch.gate("OR2x2_ASAP7_75t_R", "hit_enable_%d_%d" % (t, number), {
+                gated = patch.gate("OR2x2_ASAP7_75t_SL", "hit_enable_%d_%d" % (t, number), {
                     "A": net, "B": lookup_disable[t]})
             patch.move_loads(net, gated, exclude={"eco_hit_enable_%d_%d" % (t, number)})
             note("table %d compare: net %s held at %d when disabled, slack %.1f ps" % (t + 1, net_name, constant,
                                                                                       slack))
 
-    # Ignore a disabled table's saved useful bit, and never write it
+    # Ignore a disabled table's saved useful bit
+    # Each free flag is held at 0 at the point of its own cone with the most slack.
     for t in range(TABLES):
         for number, (net_name, polarity) in enumerate(free_points(simulation, netlist, t)):
-            net = block.findNet(escape(net_name)) or fail("no net " + net_name)
-            if polarity:
-                gated = patch.gate("AND2x2_ASAP7_75t_R", "free_enable_%d_%d" % (t, number), {
-                    "A": net, "B": disable_n[t]})
-            else:
-                gated = patch.gate("OR2x2_ASAP7_75t_R", "free_enable_%d_%d" % (t, number), {
-                    "A": net, "B": disable[t]})
-            patch.move_loads(net, gated, exclude={"eco_free_enable_%d_%d" % (t, number)})
-            note("table %d free flag: net %s (%s)" % (t + 1, net_name, "true" if polarity else "inverted"))
+            point, constant, slack = exclusive_point(simulation, netlist, slacks, net_name, 0 if polarity else MASK)
+            gate_point(patch, block, point, constant, disable_n[t], disable[t], "free_enable_%d_%d" % (t, number))
+            note("table %d free flag: net %s (%s), held at net %s, slack %.1f ps" % (
+                t + 1, net_name, "true" if polarity else "inverted", point, slack))
+
+    # Never write a disabled table
+    # The next state of each write register is held at 0 at the point of its own cone with the most slack.
+    netlist = Netlist.from_block(block, cells)
+    simulation = Simulation(netlist, cells, seed=12)
+    bias(simulation)
+    for t in range(TABLES):
         for register in ("c2_meta_write", "c2_table_reset", "c2_write_confidence", "c2_provider_update"):
             flop = "u_update.%s[%d]_reg" % (register, t)
-            old = patch.net_of(flop, "D")
-            patch.move_pin(flop, "D", patch.gate("AND2x2_ASAP7_75t_R", "%s_enable_%d" % (register, t), {
-                "A": old, "B": disable_n[t]}))
+            target = netlist.instances[flop][1]["D"]
+            if netlist.loads.get(target) != [(flop, "D")]:
+                old = patch.net_of(flop, "D")
+                patch.move_pin(flop, "D", patch.gate("AND2x2_ASAP7_75t_SL", "%s_enable_%d" % (register, t), {
+                    "A": old, "B": disable_n[t]}))
+                note("%s: next state held at its pin" % flop)
+                continue
+            point, constant, slack = exclusive_point(simulation, netlist, slacks, target, 0)
+            gate_point(patch, block, point, constant, disable_n[t], disable[t], "%s_enable_%d" % (register, t))
+            note("%s: next state held at net %s, slack %.1f ps" % (flop, point, slack))
 
     # Stitch the new flops into the scan chain ahead of a kept flop of the same clock
     stitch(patch, new_flops, note)
@@ -328,7 +345,7 @@ def compare_region(netlist, t):
     return region - start_nets, start_nets
 
 
-def compare_points(simulation, netlist, timing, block, t, note):
+def compare_points(simulation, netlist, slacks, t, note):
     """Nets inside table t's compare that force every copy of its result to a miss, one per copy"""
     region, starts = compare_region(netlist, t)
     index = [simulation.flop("u_select.l2_table_index[%d]_reg" % (8 * t + k)) for k in range(2)]
@@ -397,7 +414,7 @@ def compare_points(simulation, netlist, timing, block, t, note):
         for constant in (0, 1):
             values = simulation.forced(net, constant, region)
             if all(simulation.value(r, values) == results[r] for r in reach):
-                candidates.append((slack_of(timing, block, net), net, constant, set(reach)))
+                candidates.append((slacks.get(net, -1e9), net, constant, set(reach)))
                 break
     candidates.sort(key=lambda c: (-c[0], c[1]))
 
@@ -415,14 +432,84 @@ def compare_points(simulation, netlist, timing, block, t, note):
     return points
 
 
-def slack_of(timing, block, net_name):
-    """Worst setup slack at the driver of a net, in ps"""
-    net = block.findNet(escape(net_name))
-    slacks = [timing.getPinSlack(iterm, edge, Timing.Max) for iterm in net.getITerms() if iterm.isOutputSignal()
-              for edge in (Timing.Rise, Timing.Fall)]
-    if not slacks:
-        fail("net %s has no driver to time" % net_name)
-    return min(slacks) * 1e12
+def driver_slacks(block, timing):
+    """Worst setup slack at the driver of every net, in ps"""
+    slacks = {}
+    for net in block.getNets():
+        values = [timing.getPinSlack(iterm, edge, Timing.Max) for iterm in net.getITerms() if iterm.isOutputSignal()
+                  for edge in (Timing.Rise, Timing.Fall)]
+        if values:
+            slacks[plain(net.getName())] = min(values) * 1e12
+    return slacks
+
+
+def quiet_copy(block, net, slacks):
+    """The net or a buffered copy of it, whichever has the most slack"""
+    best = net
+    frontier = [net]
+    while frontier:
+        current = frontier.pop()
+        if slacks.get(plain(current.getName()), -1e9) > slacks.get(plain(best.getName()), -1e9):
+            best = current
+        for iterm in current.getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
+                output = next(i for i in inst.getITerms() if i.isOutputSignal())
+                if output.getNet() is not None:
+                    frontier.append(output.getNet())
+    return best
+
+
+def exclusive_cone(netlist, target, depth=6):
+    """Nets whose every load leads only to the target net"""
+    cone = {target}
+    frontier = [target]
+    for level in range(depth):
+        grown = []
+        for net in frontier:
+            source = netlist.driver.get(net)
+            if source is None:
+                continue
+            master, pins = netlist.instances[source[0]]
+            if master.startswith(("SDF", "DFF", "ICG", "fake")):
+                continue
+            for pin, candidate in sorted(pins.items()):
+                if not candidate or pin in netlist.output_pins[master] or candidate in cone:
+                    continue
+                loads = netlist.loads.get(candidate, [])
+                outputs = [netlist.instances[name][1].get(o) for name, _ in loads
+                           for o in netlist.output_pins[netlist.instances[name][0]]]
+                if loads and all(o in cone for o in outputs) and len(outputs) == len(loads):
+                    cone.add(candidate)
+                    grown.append(candidate)
+        frontier = grown
+    return cone
+
+
+def exclusive_point(simulation, netlist, slacks, target, wanted):
+    """The net of the target's own cone, with the most slack, whose constant value forces the target to 'wanted'"""
+    cone = exclusive_cone(netlist, target)
+    candidates = []
+    for net in sorted(cone):
+        for constant in (0, 1):
+            values = simulation.forced(net, constant, cone)
+            if simulation.value(target, values) == wanted:
+                candidates.append((slacks.get(net, -1e9), net, constant))
+                break
+    if not candidates:
+        fail("no net of the cone of %s forces it to %s" % (target, "1" if wanted else "0"))
+    slack, net, constant = max(candidates, key=lambda c: (c[0], c[1]))
+    return net, constant, slack
+
+
+def gate_point(patch, block, net_name, constant, enable, disable, name):
+    """Hold a net at its constant while the table is disabled"""
+    net = block.findNet(escape(net_name)) or fail("no net " + net_name)
+    if constant == 0:
+        gated = patch.gate("AND2x2_ASAP7_75t_SL", name, {"A": net, "B": enable})
+    else:
+        gated = patch.gate("OR2x2_ASAP7_75t_SL", name, {"A": net, "B": disable})
+    patch.move_loads(net, gated, exclude={"eco_" + name})
 
 
 def free_points(simulation, netlist, t):

@@ -4,6 +4,7 @@ import argparse
 import hashlib
 import json
 import math
+import re
 import sys
 from pathlib import Path
 
@@ -33,11 +34,31 @@ def window_center(path):
     return sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2]
 
 
+def def_components(path):
+    """Placed components of a DEF other than fill and taps, by name, at their origin in um"""
+    text = path.read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not units or not section:
+        sys.exit(f"drc_windows: {path} has no units or components")
+    scale = float(units.group(1))
+    places = {}
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             section.group(1), re.S):
+        name, master = match.group(1), match.group(2)
+        if re.match(r"(FILLER|DECAP|TAPCELL)", master):
+            continue
+        places[name] = (int(match.group(3)) / scale, int(match.group(4)) / scale)
+    return places
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", type=Path, help="signoff output folders of drc runs")
     parser.add_argument("--gds", required=True, type=Path, help="the layout that every run must have read")
     parser.add_argument("--json", type=Path, help="coverage written here")
+    parser.add_argument("--added", nargs=2, type=Path, metavar=("START_DEF", "FINAL_DEF"),
+                        help="windows that hold a cell of the final DEF missing from the start DEF must be drawn")
     args = parser.parse_args()
 
     # Size the grid as the deck's windows of 10 um
@@ -85,6 +106,26 @@ def main():
         markers = check["figures"].get("drc_violations", {}).get("value")
         print(f"drc_windows: {run.name}: {check['status']}, {len(paths)} windows, {markers} judged markers")
 
+    # Windows that hold an added cell
+    required = {}
+    if args.added:
+        start = def_components(args.added[0])
+        final = def_components(args.added[1])
+        added = {name: place for name, place in final.items() if name not in start}
+        if not added:
+            print(f"drc_windows: {args.added[1]} adds no cell to {args.added[0]}")
+            failed = True
+        for name, (x, y) in added.items():
+            cell = (min(int((x - die.left) // pitch_x), columns - 1), min(int((y - die.bottom) // pitch_y), rows - 1))
+            required.setdefault(cell, []).append(name)
+        undrawn = sorted(cell for cell in required if cell not in drawn)
+        print(f"drc_windows: {len(added)} added cells in {len(required)} windows, "
+              f"{len(required) - len(undrawn)} of them drawn")
+        if undrawn:
+            print("drc_windows: windows with added cells not drawn: "
+                  + " ".join(f"({column},{row})" for column, row in undrawn))
+            failed = True
+
     missing = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in drawn]
     print(f"drc_windows: {len(drawn)} of {columns * rows} windows drawn at least once")
     if missing:
@@ -92,7 +133,9 @@ def main():
     if args.json:
         args.json.write_text(json.dumps({"columns": columns, "rows": rows,
                                          "drawn": {f"{c},{r}": runs for (c, r), runs in sorted(drawn.items())},
-                                         "missing": [f"{c},{r}" for c, r in missing]}, indent=1))
+                                         "missing": [f"{c},{r}" for c, r in missing],
+                                         "added": {f"{c},{r}": len(names) for (c, r), names in sorted(required.items())}},
+                                        indent=1))
     if failed:
         sys.exit("drc_windows: FAIL")
     print("drc_windows: PASS" if not missing else "drc_windows: INCOMPLETE")
