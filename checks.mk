@@ -38,12 +38,12 @@ checks: check-floorplan check-utilization
 # Bench at the smallest queue depth that the specification accepts, on both releases
 check-depth: release11-sources
 	python3 tests/depth/run_depth.py --work build/depth
-	$(MAKE) --no-print-directory -C $(RELEASE11_SRC) check-depth
+	cd $(RELEASE11_SRC) && python3 tests/depth/run_depth.py --work build/depth
 
 # March C- against the macro models' faults, and the wrong marches on the RTL
 check-march: release11-sources
 	python3 tests/bist/march_faults.py
-	$(MAKE) --no-print-directory -C $(RELEASE11_SRC) check-march
+	cd $(RELEASE11_SRC) && python3 tests/bist/march_faults.py
 
 check-march-variants:
 	python3 tests/bist/march_variants.py --work build/bist/variants
