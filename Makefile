@@ -191,7 +191,7 @@ $(RELEASE11_SYNTH): release11-synth
 
 # Functional patch of release 1.0's final database, which must equal run 9's
 $(STAMPS)/patch: $(FINAL_ODB) $(RELEASE11_SYNTH) FORCE
-	@$(STAMP) $@ $(FINAL_ODB) $(RELEASE11_SYNTH) flow/eco_patch.py flow/scripts/eco_netlist.py $(COMMON) $(SDC_FILES)
+	@$(STAMP) $@ $(FINAL_ODB) $(FLOW)/5_1_route.spef $(RELEASE11_SYNTH) flow/eco_patch.py flow/scripts/eco_netlist.py $(COMMON) $(SDC_FILES)
 
 $(PATCH_ODB): $(STAMPS)/patch
 	@if ! echo "$(RELEASE10_DIGEST)  $(FINAL_ODB)" | sha256sum --check --status; then \
@@ -199,7 +199,7 @@ $(PATCH_ODB): $(STAMPS)/patch
 	fi
 	$(call run_stage,7_1_patch,SDC=$(SDC) openroad -python -no_splash -exit flow/eco_patch.py \
 	  --start $(FINAL_ODB) --synth $(RELEASE11_SYNTH) --liberty "$(FLOW)/lib/*_SS_*.lib" --out $@ \
-	  --report $(REPORTS)/7_1_patch.txt)
+	  --report $(REPORTS)/7_1_patch.txt --spef $(FLOW)/5_1_route.spef)
 
 # Placement of the new cells, with every kept cell locked
 $(STAMPS)/eco_place: $(PATCH_ODB) FORCE

@@ -99,6 +99,7 @@ def main():
     parser.add_argument("--liberty", required=True, help="glob of the slow-corner Liberty files")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--spef", required=True, help="parasitics of the start database's wires")
     args = parser.parse_args()
 
     report = open(args.report, "w")
@@ -107,14 +108,16 @@ def main():
         print("eco_patch: " + line)
         report.write(line + "\n")
 
-    # Read the database and time it with placement estimates
+    # Read the database and time it with the parasitics of its routed wires
+    # The routing stage's SPEF holds the wires of the final database: the ECO of release 1.0 swapped flavours
+    # only, and the via trim touched the grid alone.
     tech = Tech()
     design = Design(tech)
     design.evalTclString("source flow/common.tcl")
     design.evalTclString("open_checkpoint %s {SS}" % args.start)
     design.evalTclString("set ::clock_tree_built 1")
     design.evalTclString("read_constraints")
-    design.evalTclString("estimate_parasitics -placement")
+    design.evalTclString("read_spef %s" % args.spef)
     block = design.getBlock()
     timing = Timing(design)
     patch = Patch(block, design, report)
@@ -258,18 +261,21 @@ def main():
     simulation = Simulation(netlist, cells, seed=12)
     bias(simulation)
     for t in range(TABLES):
+        targets = []
         for register in ("c2_meta_write", "c2_table_reset", "c2_write_confidence", "c2_provider_update"):
             flop = "u_update.%s[%d]_reg" % (register, t)
             target = netlist.instances[flop][1]["D"]
-            if netlist.loads.get(target) != [(flop, "D")]:
-                old = patch.net_of(flop, "D")
-                patch.move_pin(flop, "D", patch.gate("AND2x2_ASAP7_75t_SL", "%s_enable_%d" % (register, t), {
-                    "A": old, "B": disable_n[t]}))
-                note("%s: next state held at its pin" % flop)
+            if netlist.loads.get(target) == [(flop, "D")]:
+                targets.append(target)
                 continue
-            point, constant, slack = exclusive_point(simulation, netlist, slacks, target, 0)
-            gate_point(patch, block, point, constant, disable_n[t], disable[t], "%s_enable_%d" % (register, t))
-            note("%s: next state held at net %s, slack %.1f ps" % (flop, point, slack))
+            old = patch.net_of(flop, "D")
+            patch.move_pin(flop, "D", patch.gate("AND2x2_ASAP7_75t_SL", "%s_enable_%d" % (register, t), {
+                "A": old, "B": disable_n[t]}))
+            note("%s: next state held at its pin" % flop)
+        for number, (point, constant, slack, reach) in enumerate(group_points(simulation, netlist, slacks, targets)):
+            gate_point(patch, block, point, constant, disable_n[t], disable[t], "write_enable_%d_%d" % (t, number))
+            note("table %d writes: %s held at %d for %s, slack %.1f ps" % (
+                t + 1, point, constant, " ".join(sorted(reach)), slack))
 
     # Stitch the new flops into the scan chain ahead of a kept flop of the same clock
     stitch(patch, new_flops, note)
@@ -433,13 +439,17 @@ def compare_points(simulation, netlist, slacks, t, note):
 
 
 def driver_slacks(block, timing):
-    """Worst setup slack at the driver of every net, in ps"""
+    """Worst setup slack at the driver of every net and at every input pin, in ps"""
     slacks = {}
     for net in block.getNets():
         values = [timing.getPinSlack(iterm, edge, Timing.Max) for iterm in net.getITerms() if iterm.isOutputSignal()
                   for edge in (Timing.Rise, Timing.Fall)]
         if values:
             slacks[plain(net.getName())] = min(values) * 1e12
+        for iterm in net.getITerms():
+            if iterm.isInputSignal():
+                values = [timing.getPinSlack(iterm, edge, Timing.Max) for edge in (Timing.Rise, Timing.Fall)]
+                slacks["%s/%s" % (plain(iterm.getInst().getName()), iterm.getMTerm().getName())] = min(values) * 1e12
     return slacks
 
 
@@ -502,14 +512,62 @@ def exclusive_point(simulation, netlist, slacks, target, wanted):
     return net, constant, slack
 
 
-def gate_point(patch, block, net_name, constant, enable, disable, name):
-    """Hold a net at its constant while the table is disabled"""
-    net = block.findNet(escape(net_name)) or fail("no net " + net_name)
+def group_points(simulation, netlist, slacks, targets):
+    """Points whose every load leads only to the targets, and whose constant value forces each target it reaches
+    to 0, covering every target with the most slack first
+
+    A point is a net of the targets' own cones, or an input pin there whose net also feeds other logic: a gate on
+    that pin alone leaves the other loads as they are.
+    """
+    cone = set()
+    for target in targets:
+        cone |= exclusive_cone(netlist, target)
+    candidates = []
+    for net in sorted(cone):
+        reach = {t for t in simulation.fanout(net, cone) | {net} if t in targets}
+        source = netlist.driver.get(net)
+        if not reach:
+            continue
+        for constant in (0, 1):
+            values = simulation.forced(net, constant, cone)
+            if all(simulation.value(t, values) == 0 for t in reach):
+                candidates.append((slacks.get(net, -1e9), net, constant, reach))
+                break
+        if source is None or netlist.instances[source[0]][0].startswith(("SDF", "DFF", "ICG", "fake")):
+            continue
+        master, pins = netlist.instances[source[0]]
+        for pin, shared in sorted(pins.items()):
+            if shared is None or shared in cone or pin in netlist.output_pins[master]:
+                continue
+            for constant in (0, 1):
+                values = simulation.forced_pin(source[0], pin, constant, cone)
+                if all(simulation.value(t, values) == 0 for t in reach):
+                    name = "%s/%s" % (source[0], pin)
+                    candidates.append((slacks.get(name, -1e9), name, constant, reach))
+                    break
+    candidates.sort(key=lambda c: (-c[0], c[1]))
+    points, covered = [], set()
+    for slack, point, constant, reach in candidates:
+        if reach - covered:
+            points.append((point, constant, slack, reach))
+            covered |= reach
+    if covered != set(targets):
+        fail("targets %s have no point that forces them to 0" % sorted(set(targets) - covered))
+    return points
+
+
+def gate_point(patch, block, point, constant, enable, disable, name):
+    """Hold a net, or one gate's input pin, at its constant while the table is disabled"""
+    inst, _, pin = point.rpartition("/")
+    net = patch.net_of(inst, pin) if inst else block.findNet(escape(point)) or fail("no net " + point)
     if constant == 0:
         gated = patch.gate("AND2x2_ASAP7_75t_SL", name, {"A": net, "B": enable})
     else:
         gated = patch.gate("OR2x2_ASAP7_75t_SL", name, {"A": net, "B": disable})
-    patch.move_loads(net, gated, exclude={"eco_" + name})
+    if inst:
+        patch.move_pin(inst, pin, gated)
+    else:
+        patch.move_loads(net, gated, exclude={"eco_" + name})
 
 
 def free_points(simulation, netlist, t):

@@ -205,6 +205,19 @@ class Simulation:
         values[net] = MASK if constant else 0
         return values
 
+    def forced_pin(self, inst, pin, constant, within):
+        """Values with one input pin of a gate held at a constant, for the nets inside 'within'"""
+        master, pins = self.netlist.instances[inst]
+        outputs = self.netlist.output_pins[master]
+        output = pins[next(iter(outputs))]
+        values = dict(self.values)
+        for target in self.fanout(output, within):
+            values.pop(target, None)
+        inputs = {p: (MASK if constant else 0) if p == pin else self.value(n)
+                  for p, n in pins.items() if n is not None and p not in outputs}
+        values[output] = eval(self.cells[master]["functions"][next(iter(outputs))], {}, inputs) & MASK
+        return values
+
     def pin(self, inst, pin):
         net = self.netlist.instances[inst][1].get(pin)
         return 0 if net is None else self.value(net)
