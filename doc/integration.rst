@@ -4,12 +4,24 @@ Integration notes
 Margao-VP is delivered as one flat hard block, ``margao_vp``, for placement beside rename and execution in each
 of the 16 cores. This page lists what you need to place it, connect it and time it at the core level.
 
-Release 1.0
------------
+Releases
+--------
 
-The views of release 1.0 come from flow run 9, a clean build of commit 85d5a23: ``make signoff`` in a fresh
-checkout, then ``signoff run --release`` and ``make handoff`` on the same layout (runs/07_clean_rebuild.rst).
-Rebuilding that commit gives the same databases, netlist and GDS, byte for byte.
+Release 1.1 adds per-table disables (``CTRL.TABLE_DIS``, ``ID`` revision 2) and 28 groups of spare cells to the
+signed-off layout of release 1.0, by an ECO on its routed database. Nothing changes at the boundary: the ports,
+pins, pin order, outline and placement of every cell of release 1.0 are kept, and sign-off's ``frozen`` check
+holds them against the 1.0 database. What changes for integration:
+
+- Software sees ``ID`` = 0x4D560002 and the ``TABLE_DIS`` bits of ``CTRL``, which reset to 0. Software written
+  for release 1.0 writes zeros there and keeps every table in service. :doc:`interface` gives the rules.
+- The timing views, netlist, SPEF, GDS and hand-off constraints are those of the 1.1 layout. Take all of them
+  from one release.
+- ``spares.tsv`` lists the spare groups (section *Spare cells*).
+
+The views of release 1.1 come from flow run 10 (runs/08_release11.rst). The views of release 1.0 come from flow
+run 9, a clean build of commit 85d5a23 (runs/07_clean_rebuild.rst). Rebuilding either commit gives the same
+databases, netlist and GDS, byte for byte. The 1.0 sources stay in the repository as they were; the 1.1 RTL and
+test changes are ``eco/release11.patch``, which make applies to a copy in ``build/release11/``.
 
 Views
 -----
@@ -52,6 +64,9 @@ that read it. Every generated file names its generator and the database on its f
    * - ``scan/``
      - Scan chain table and shift order
      - ``scripts/scan_chains.py``
+   * - ``spares.tsv``
+     - Spare groups: place, cells and the clock net of each flop
+     - ``scripts/spare_table.py``
    * - ``ir/``
      - Static drop at the peak workload, with a summary and a map
      - Sign-off, ``scripts/ir_summary.py``
@@ -209,11 +224,28 @@ instance name, in shift order from ``scan_in`` to ``scan_out``. ``make handoff``
 ``scripts/check_scan.py``, which traces the hand-off netlist again, compares the order and shifts a pattern
 through every chain in simulation.
 
+Spare cells
+-----------
+
+Release 1.1 contains 28 spare groups for later metal-only changes, one near the centre of each tile of a 7 by 4
+grid over the standard-cell area below the macro row (tiles of about 24 by 19 um). Each group contains two
+NAND2x1, two NOR2x1, two INVx2, a BUFx4, an AOI22x1 and an SDFHx1 scan flop, all RVT, with a TIEHI and a TIELO.
+The TIEHI drives the NAND2 inputs and the TIELO every other input, and every output is left open. The gates are
+dont_touch, so you must clear dont_touch on a gate before you reconnect its pins. The spare flops are not
+dont_touch, because that stops the clock tree builder. Each is clocked from the nearest leaf buffer of the
+ungated ``clk`` tree, so a flop that a change takes into use already has a balanced clock. It belongs to no scan
+chain, and its SE and SI stay tied low until an ECO connects them.
+
+``spares.tsv``, written by ``scripts/spare_table.py``, lists every group with its position, each cell's instance,
+master and location, and the clock net of its flop. The script fails on an incomplete group, an untied input or
+a connected output. Instances are named ``spare_<row>_<column>_<kind><n>``, with row 0 at the south edge and
+column 0 at the west edge. The spares count in the block's cell, SLVT and utilization figures.
+
 Known weaknesses
 ----------------
 
-- The ECO stage mends setup by threshold-flavour swaps only, which keep every wire. A later miss that needs new
-  cells or wires stops it, because a rerouting repair failed in trials (RSZ-0074).
+- Release 1.0's ECO stage mended setup by threshold-flavour swaps only. Release 1.1's repair also inserts
+  buffers and delay cells, in sessions that never route after extracting (runs/08_release11.rst).
 - The technology LEF lacks the deck's V1.S.3 corner rule, so the flow keeps the grid's V1 cuts clear of signal
   vias by itself: router obstructions around each grid array and ``flow/scripts/trim_grid_vias.py``, which
   removes grid cuts too close to a cell's own V1. A router or LEF change can break this without warning until

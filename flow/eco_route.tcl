@@ -120,6 +120,35 @@ proc route_in_detail {block drc_report log} {
 set violations [route_in_detail $block $reports/${stage}_drc.rpt $reports/${stage}_drt_log.txt]
 puts "flow: $violations routing violations"
 
+# Route the nets of any violation again
+# Kept nets hold their wires, so a rerouted net can be left short against one of them (70 violations, mostly
+# shorts on M6, in a trial). Every signal net that a violation names loses its wires and guides, and is routed
+# again, three times at most.
+for {set attempt 1} {$violations > 0 && $attempt <= 3} {incr attempt} {
+  set handle [open $reports/${stage}_drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+  close $handle
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    incr cleared
+  }
+  if {!$cleared} {
+    break
+  }
+  puts "flow: $cleared nets of the violations routed again, attempt $attempt"
+  tee -append -file $reports/${stage}_global_log.txt [list global_route -congestion_iterations 30 -verbose]
+  set violations [route_in_detail $block $reports/${stage}_drc.rpt $reports/${stage}_drt_log.txt]
+  puts "flow: $violations routing violations"
+}
+
 # Repair antennas and route again where any are found
 set antennas [check_antennas -report_file $reports/${stage}_antenna.txt]
 puts "flow: $antennas antenna violations"
