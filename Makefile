@@ -233,7 +233,8 @@ $(REPAIR_ODB): $(STAMPS)/repair
 
 # Fill and final views of release 1.1
 $(STAMPS)/eco_finish: $(REPAIR_ODB) FORCE
-	@$(STAMP) $@ $(REPAIR_ODB) flow/eco_finish.tcl flow/scripts/stream_gds.py flow/scripts/trim_grid_vias.py $(COMMON) \
+	@$(STAMP) $@ $(REPAIR_ODB) flow/eco_finish.tcl flow/scripts/stream_gds.py flow/scripts/trim_grid_vias.py \
+	  flow/scripts/eco_trim_grid_vias.py $(COMMON) \
 	  $(SDC_FILES)
 
 $(RELEASE11_ODB) $(RELEASE11_VIEWS) &: $(STAMPS)/eco_finish

@@ -3,7 +3,7 @@ source flow/common.tcl
 
 # Trim the grid's V1 arrays beside the V1 of new cells
 set trimmed [file rootname $::env(ODB)]_trimmed.odb
-exec openroad -python -no_splash -exit flow/scripts/trim_grid_vias.py $::env(IN_ODB) $trimmed >@ stdout 2>@ stderr
+exec openroad -python -no_splash -exit flow/scripts/eco_trim_grid_vias.py $::env(IN_ODB) $trimmed >@ stdout 2>@ stderr
 open_checkpoint $trimmed {SS FF}
 file delete $trimmed
 set ::clock_tree_built 1

@@ -16,6 +16,8 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "scr
 from eco_netlist import MASK, Netlist, Simulation, liberty_cells, plain  # noqa: E402
 
 TABLES = 4
+# The disable flops drive gates across the select and update units: an SDFHx1 there broke the slew limit by 62 ps
+DISABLE_FLOP = "SDFHx4_ASAP7_75t_R"
 HEAD_ENTRIES_MIN = 2
 
 
@@ -185,7 +187,7 @@ def main():
     disable = []
     for k in range(TABLES):
         name = "u_regs.table_disable[%d]_reg" % k
-        flop = odb.dbInst_create(block, patch.master(netlist.instances["u_regs.track_enable_reg"][0]), escape(name))
+        flop = odb.dbInst_create(block, patch.master(DISABLE_FLOP), escape(name))
         q_n = patch.new_net("table_disable_n_%d" % k)
         flop.findITerm("QN").connect(q_n)
         flop.findITerm("SE").connect(scan_enable)
@@ -195,7 +197,7 @@ def main():
             "A": hold_n, "B": reset}))
         patch.added.append((flop.getName(), flop.getMaster().getName()))
         disable_n.append(q_n)
-        disable.append(patch.gate("INVx1_ASAP7_75t_R", "table_disable_%d" % k, {"A": q_n}))
+        disable.append(patch.gate("INVx2_ASAP7_75t_R", "table_disable_%d" % k, {"A": q_n}))
     new_flops = ["u_regs.table_disable[%d]_reg" % k for k in range(TABLES)]
 
     # Read back CTRL bits 3 to 6 and the new ID revision
@@ -218,7 +220,7 @@ def main():
     for t in range(TABLES):
         name = "u_select.l2_table_disable[%d]_reg" % t
         reference = "u_select.l2_table_tag[%d]_reg" % (12 * t)
-        flop = odb.dbInst_create(block, patch.master(netlist.instances[reference][0]), escape(name))
+        flop = odb.dbInst_create(block, patch.master(DISABLE_FLOP), escape(name))
         q_n = patch.new_net("l2_table_enable_%d" % t)
         flop.findITerm("QN").connect(q_n)
         flop.findITerm("SE").connect(patch.net_of(reference, "SE"))

@@ -158,8 +158,12 @@ if {$step eq "run"} {
   foreach cell [get_lib_cells */HB*_ASAP7_75t_R] {
     unset_dont_use $cell
   }
-  repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
-  if {[sta::worst_slack -max] < $eco_setup_margin_ps} {
+  # New cells mean new wires, and a reroute beside kept wires can leave shorts (45 and 70 violations in trials),
+  # so slew gets buffers only where the limit is broken, and setup where the swaps leave it negative.
+  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+  }
+  if {[sta::worst_slack -max] < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
   }

@@ -41,8 +41,12 @@ foreach name $changed {
   incr rerouted
 }
 puts "flow: $rerouted nets to reroute"
+
+# Keep the database as it is when no net changed, as after flavour swaps alone
 if {!$rerouted} {
-  error "flow: no net changed since $::env(REFERENCE_ODB)"
+  puts "flow: no net changed since $::env(REFERENCE_ODB), database kept"
+  write_db $::env(ODB)
+  exit
 }
 
 # Route the changed nets globally
