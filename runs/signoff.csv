@@ -17,3 +17,21 @@ margao_vp,setup_slack_ns,0.00585
 margao_vp,synth_cells,45941
 margao_vp,timed_endpoints,34968
 margao_vp,wire_length_um,452187
+margao_vp_eco,bench_flush_latency_cycles,3
+margao_vp_eco,bench_lookups_per_kcycle,1000
+margao_vp_eco,bench_prediction_latency_cycles,4
+margao_vp_eco,bench_updates_per_kcycle,1000
+margao_vp_eco,bench_validations_per_kcycle,2000
+margao_vp_eco,cell_area_um2,8486.29
+margao_vp_eco,core_area_um2,19069.2
+margao_vp_eco,die_area_um2,19683.2
+margao_vp_eco,excepted_endpoints,1148
+margao_vp_eco,exceptions,14
+margao_vp_eco,hold_slack_ns,0.007626
+margao_vp_eco,max_delays_ns,1.25
+margao_vp_eco,period_ns,1.25
+margao_vp_eco,power_mw,36.7181
+margao_vp_eco,setup_slack_ns,0.006018
+margao_vp_eco,synth_cells,46089
+margao_vp_eco,timed_endpoints,35000
+margao_vp_eco,wire_length_um,454718

@@ -341,8 +341,11 @@ def scan_sinks(net, seen=None):
 def check_chains(report, block, allow_unstitched, sync_pattern):
     flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
              and not inst.getMaster().getName().startswith("ICG")]
+    # Spare flops have SE and SI tied low, and join a chain only when an ECO uses them
+    spares = [inst for inst in flops if inst.getName().startswith("spare_")]
+    flops = [inst for inst in flops if not inst.getName().startswith("spare_")]
     scan = [inst for inst in flops if inst.findITerm("SI") is not None]
-    report.say(f"{len(flops)} registers, {len(scan)} scan flops")
+    report.say(f"{len(flops)} registers, {len(scan)} scan flops, {len(spares)} spare flops left out")
     if not flops:
         report.fail("the database holds no registers")
         return
