@@ -135,7 +135,7 @@ table would use the compare's own L1 sample, and the design skips none.
        input. The patch is the smallest change, inserted into the 1.0 netlist by a script that finds its points
        by query, and keeps the 1.0 select cone. ``equiv`` proves it against the 1.1 RTL as the flow synthesizes
        it, and L2 is timed first.
-     - The ECO's patch report ``7_1_patch.txt`` (86 cells added, each compare gated at points with slack, the
+     - The ECO's patch report ``7_1_patch.txt`` (87 cells added, each compare gated at points with slack, the
        1.0 select cone kept), and the L2 select and W2 pick rows of the margin table in run 10.
    * - R14
      - The ECO repair upsizes a kept driver to a wider cell, and detailed placement moves it to a legal site.

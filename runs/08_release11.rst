@@ -66,3 +66,73 @@ hold and slew) and writes a list of edits, a fresh session applies the edits to 
 and the changed nets are routed again. No session that extracted writes or routes. In one round the reroute of
 13 nets left 70 violations (27 shorts on M6 against kept wires), so every signal net that a violation names is
 now routed again, three times at most.
+
+The final repair needed one round: four flavour swaps took setup from -12.0 to +6.0 ps, and no cell or wire was
+added. Before that, the strong flops were not yet in the patch: the 62 ps slew misses at the loads of the
+SDFHx1 disable flops, and a 5% slew margin, each made the repair insert buffers, and each reroute left 45 to 70
+violations that three reroutes of the violating nets did not clear.
+
+ECO stage run times of run 10a (seconds)::
+
+    7_1_patch 54
+    7_2_place 42
+    7_3_spares 26
+    7_4_route 729
+    7_5_repair 362
+    8_final 60
+    8_gds 12
+
+Run 10a: sign-off of the working build
+--------------------------------------
+
+Run 10a is the working build of commit d17a154. Its release 1.0 stages are run 9's, copied in and found up to
+date by their content stamps; ``6_final.odb`` equals run 9's digest. ``signoff run signoff/margao_vp_eco.toml
+--record``::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS margao_vp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+======================================= ==================== ====================
+Figure                                  Release 1.0 (run 9)  Release 1.1 (run 10a)
+======================================= ==================== ====================
+Setup, func SS                          +5.9 ps              +6.0 ps
+Setup, shift SS                         +478 ps              +473 ps
+Hold, FF                                +7.6 ps              +7.6 ps
+L2 select, setup SS (est.)              +15.5 ps             +15.7 ps
+W2 pick, setup SS                       +5.9 ps              +6.0 ps
+Clock-gate enables, setup SS            +11.9 ps             +9.0 ps
+Placed cells                            54,509               54,904
+SLVT share                              1.52%                1.59%
+Utilization after routing               64.41%               64.64%
+Power at the peak workload              36.65 mW             36.72 mW
+IR drop, VDD and VSS (est.)             2.20%, 2.17%         2.20%, 2.17%
+Clock skew, latency                     49 ps, 354 ps        50 ps, 354 ps
+======================================= ==================== ====================
+
+The ``frozen`` figures: 395 cells added (87 patch, 308 spare), 0 removed, 4 resized (flavour swaps), 0 moved,
+421 nets rerouted. ``equiv`` proved the final netlist against the 1.1 synthesis and ``rtl`` against the 1.1 RTL.
+gatesim ran the 12 bench runs, ``disables`` among them, on the synthesized and the final netlist (24 of 24).
+The margins by path class are in `08_margins.rst`_ (``make margins``). The own checks on run 10a: scan shift
+PASS (16 chains, 7,971 flops, the 8 stitched flops found ahead of their kept flops, 28 spare flops on no chain),
+four-state reset simulation PASS, floorplan PASS, utilization and SLVT PASS (1.59% of 54,904 cells).
+``make handoff`` built every view of 1.1 and read each back: plain OpenSTA gave setup +6.0 ps and hold +7.6 ps,
+sign-off's figures; the spare table lists 28 groups and 308 cells.
+
+.. _08_margins.rst: 08_margins.rst
+
+Checks on the way
+-----------------
+
+- ``scripts/check_floorplan.py`` failed on run 10a's database: "28 scan flops are on no chain, first
+  spare_3_6_flop0". The spare flops' SE and SI are tied low by design, so the check now leaves them out; the scan
+  check and the chain table instead fail if a spare flop is on a chain.
+- The first attempt at the final stage stopped in the grid-via trim ("via via1_2_120_18_1_3_36_36_cols2 could
+  not be created"): release 1.0's trim had already made that via. ``flow/scripts/eco_trim_grid_vias.py`` uses it
+  again and leaves release 1.0's script as it is.
+
+Run 10
+------
+
+Run 10 is ``make signoff`` in a fresh clone of d17a154 with an empty build folder, started at 01:00.

@@ -20,6 +20,8 @@ Run   Commit    Stage reached  WNS (ps)  TNS (ps)   Hold     Overflow   DRC    C
 8a    2e72170   route, ECO     +5.9      0          +7.6     0          0      54,509    `clean rebuild`_
 8b    c16051e   route, ECO     +5.9      0          +7.6     0          -      54,509    `clean rebuild`_
 9     85d5a23   route, ECO     +5.9      0          +7.6     0          0      54,509    `clean rebuild`_
+10a   d17a154   1.1 ECO        +6.0      0          +7.6     0          0      54,904    `release 1.1`_
+10    d17a154   in progress    -         -          -        -          -      -         `release 1.1`_
 ===== ========= ============== ========= ========== ======== ========== ====== ========= ================
 
 The cell counts of runs 1 and 2 are synthesized counts, and those of runs 3 and 4 are after placement and after
@@ -30,7 +32,8 @@ sign-off's, and their DRC column counts the deck's markers in sign-off's 44 wind
 (SIGNOFF PASS) but built from checkpoints carried across commits. Runs 8a, 8b and 9 were built from fresh clones
 with empty build folders: 8a rebuilt run 8's flow and found one flop mirrored differently, 8b the flow with
 mirroring in its own stage (stopped after the flow; its figures are the flow's own), and run 9, the release run
-of 1.0, equals 8b byte for byte.
+of 1.0, equals 8b byte for byte. Runs 10a and 10 build release 1.1, the ECO on run 9's database: 10a in the
+working build folder, with run 9's release 1.0 stages, and 10 from a fresh clone.
 
 .. _placement: 01_placement.rst
 .. _global route: 02_global_route.rst
@@ -38,6 +41,7 @@ of 1.0, equals 8b byte for byte.
 .. _reworked grid: 05_reworked_grid.rst
 .. _routed sign-off: 06_routed_signoff.rst
 .. _clean rebuild: 07_clean_rebuild.rst
+.. _release 1.1: 08_release11.rst
 
 Floorplan-time static drop, with an estimated 50 mW (21 mW in the macros): see `03_floorplan_ir.rst`_.
 
