@@ -27,6 +27,75 @@ write gates (4 of them at the D pin of ``c2_write_confidence``, whose next-state
 tapped on the buffered copy of each register's output with the most slack. The new flops are stitched into
 chains of ``clk`` directly ahead of a kept flop and hang on the nearest leaf of the core clock tree.
 
+Cells of the patch by master (``build/flow/reports/7_1_patch.txt`` lists each instance and every moved pin):
+
+======================== =====
+Master                   Cells
+======================== =====
+AND2x2_ASAP7_75t_SL      19
+OR2x2_ASAP7_75t_SL       18
+NOR2x1_ASAP7_75t_R       10
+INVx1_ASAP7_75t_R        9
+SDFHx4_ASAP7_75t_R       8
+OR2x2_ASAP7_75t_R        7
+INVx2_ASAP7_75t_R        4
+AO22x1_ASAP7_75t_R       4
+NAND2x1_ASAP7_75t_R      3
+AND2x2_ASAP7_75t_R       2
+NOR3x1_ASAP7_75t_R       1
+AND4x1_ASAP7_75t_R       1
+AND3x1_ASAP7_75t_R       1
+======================== =====
+
+The points that the patch found, from its report::
+
+    fill cells removed: 62160
+    table 1 compare: 168 nets, 15 results, 1 points
+    table 1 compare: net _13145_ held at 0 when disabled, slack 170.1 ps
+    table 2 compare: 180 nets, 13 results, 7 points
+    table 2 compare: net _42257_ held at 1 when disabled, slack 558.1 ps
+    table 2 compare: net net12095 held at 0 when disabled, slack 436.1 ps
+    table 2 compare: net _30199_ held at 0 when disabled, slack 403.0 ps
+    table 2 compare: net _14190_ held at 0 when disabled, slack 251.8 ps
+    table 2 compare: net net1581 held at 1 when disabled, slack 160.4 ps
+    table 2 compare: net net1585 held at 1 when disabled, slack 139.8 ps
+    table 2 compare: net _13218_ held at 0 when disabled, slack 132.2 ps
+    table 3 compare: 170 nets, 15 results, 7 points
+    table 3 compare: net _14199_ held at 1 when disabled, slack 633.0 ps
+    table 3 compare: net _14223_ held at 1 when disabled, slack 626.5 ps
+    table 3 compare: net _30190_ held at 0 when disabled, slack 498.3 ps
+    table 3 compare: net net1587 held at 1 when disabled, slack 317.1 ps
+    table 3 compare: net net1593 held at 1 when disabled, slack 317.1 ps
+    table 3 compare: net net1591 held at 1 when disabled, slack 309.2 ps
+    table 3 compare: net _13013_ held at 0 when disabled, slack 96.6 ps
+    table 4 compare: 174 nets, 15 results, 2 points
+    table 4 compare: net _30205_ held at 0 when disabled, slack 423.5 ps
+    table 4 compare: net _12931_ held at 0 when disabled, slack 332.5 ps
+    table 1 free flag: net _17510_ (inverted), held at net _17492_, slack 519.8 ps
+    table 2 free flag: net _17534_ (true), held at net _17517_, slack 540.6 ps
+    table 3 free flag: net _17486_ (true), held at net _17474_, slack 329.6 ps
+    table 4 free flag: net _30147_ (inverted), held at net _30145_, slack 321.9 ps
+    u_update.c2_write_confidence[0]_reg: next state held at its pin
+    table 1 writes: _64070_/A held at 1 for _08940_, slack 706.1 ps
+    table 1 writes: _64067_/B held at 0 for _08937_, slack 362.3 ps
+    table 1 writes: _50143_/A held at 1 for u_update.provider_update[0], slack 174.2 ps
+    u_update.c2_write_confidence[1]_reg: next state held at its pin
+    table 2 writes: _64069_/A held at 1 for _08939_, slack 706.7 ps
+    table 2 writes: _64065_/A held at 0 for _08936_, slack 403.1 ps
+    table 2 writes: _50135_/A held at 1 for u_update.provider_update[1], slack 368.8 ps
+    u_update.c2_write_confidence[2]_reg: next state held at its pin
+    table 3 writes: _64068_/A held at 1 for _08938_, slack 583.5 ps
+    table 3 writes: _64063_/B held at 0 for _08935_, slack 332.4 ps
+    table 3 writes: _50057_/A held at 1 for u_update.provider_update[2], slack 214.8 ps
+    u_update.c2_write_confidence[3]_reg: next state held at its pin
+    table 4 writes: _73605_/A held at 1 for _09317_, slack 584.0 ps
+    table 4 writes: _73602_/A held at 1 for u_update.provider_update[3], slack 358.9 ps
+    table 4 writes: _73607_/A held at 0 for _09318_, slack 333.7 ps
+    seed 21: 10107 flop, macro and clock gate inputs equal the synthesis
+    seed 22: 10107 flop, macro and clock gate inputs equal the synthesis
+    cells added: 87
+    kept cell pins moved: 101
+
 Three trials decided the form of the patch:
 
 ============================================= ============================ ==========================================
