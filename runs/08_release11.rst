@@ -201,6 +201,21 @@ Checks on the way
   not be created"): release 1.0's trim had already made that via. ``flow/scripts/eco_trim_grid_vias.py`` uses it
   again and leaves release 1.0's script as it is.
 
+DRC windows
+-----------
+
+Sign-off's drc draws windows of 10 um. The 32 draws of release 1.0 (the default and seeds 2, 3, 4, 5, 9, 16, 17,
+20, 21, 24, 25, 32, 33, 36, 40, 41, 45, 46, 47, 49, 50, 52, 55, 61, 66, 72, 94, 100, 120, 127 and 134) were run
+again, each with its own ``--out``, on run 10a's GDS (sha256 aadbf616...). Every draw passed with 0 judged
+markers. ``scripts/drc_windows.py`` (``make drc-windows``) checked that each read that GDS::
+
+    drc_windows: 395 added cells in 55 windows, 55 of them drawn
+    drc_windows: 205 of 216 windows drawn at least once
+    drc_windows: not drawn: (2,10) (3,10) (5,9) (5,10) (5,11) (7,10) (7,11) (8,11) (12,10) (15,9) (17,10)
+
+Every window that holds a patch or spare cell was drawn. The 11 windows never drawn are release 1.0's, half or
+wholly over the macro row, and hold no added cell.
+
 Run 10
 ------
 
