@@ -18,10 +18,9 @@ holds them against the 1.0 database. What changes for integration:
   from one release.
 - ``spares.tsv`` lists the spare groups (section *Spare cells*).
 
-The views of release 1.1 come from run 10a, the working build of commit d17a154 (runs/08_release11.rst). The views
+The views of release 1.1 come from run 10, a clean build of commit d17a154 (runs/08_release11.rst). The views
 of release 1.0 come from flow run 9, a clean build of commit 85d5a23 (runs/07_clean_rebuild.rst). Rebuilding 85d5a23
-gives the same databases, netlist and GDS, byte for byte; run 10 rebuilds d17a154 from a fresh clone to show the
-same for release 1.1. The 1.0 sources stay in the repository as they
+gives the same databases, netlist and GDS, byte for byte, and so does d17a154: run 10 equalled run 10a. The 1.0 sources stay in the repository as they
 were; the 1.1 RTL and test changes are ``eco/release11.patch``, which make applies to a copy in
 ``build/release11/``.
 
@@ -184,7 +183,7 @@ Power
 ~~~~~
 
 At the peak workload (the bench run ``workload``, a lookup, two results and a commit every cycle) sign-off
-measured 36.72 mW at TT on release 1.1 (run 10a; 36.65 mW on release 1.0): 15.54 mW in the standard cells,
+measured 36.72 mW at TT on release 1.1 (run 10; 36.65 mW on release 1.0): 15.54 mW in the standard cells,
 3.28 mW of it in the clock network, and 21.18 mW in the
 14 macros, which count the specification's 1.5 mW each with the switching of the nets that they drive. The
 activity comes from a simulation without cell delays, so glitch power is not included.

@@ -219,4 +219,35 @@ wholly over the macro row, and hold no added cell.
 Run 10
 ------
 
-Run 10 is ``make signoff`` in a fresh clone of d17a154 with an empty build folder, started at 01:00.
+Run 10 is ``make signoff`` in a fresh clone of d17a154 with an empty build folder, started at 01:00. It rebuilt
+release 1.0 from the tree's sources (its ``6_final.odb`` equals run 9's digest), then release 1.1. Every stage of
+the ECO gave run 10a's database byte for byte (``7_1_patch`` to ``8_final``; ``8_final.gds`` sha256
+aadbf616...), so run 10a's figures, margins, drc draws and hand-off above are run 10's.
+
+``make signoff``::
+
+    step                     result   seconds
+    signoff                  PASS     578
+    check_scan               PASS     72
+    check_xprop              PASS     19
+    check_floorplan          PASS     8
+    check_utilization_slvt   PASS     3
+    signoff_eco              PASS     364
+    check_scan_eco           PASS     74
+    check_xprop_eco          PASS     19
+    check_floorplan_eco      PASS     9
+    check_utilization_slvt_eco PASS     2
+    signoff: overall PASS
+
+    SIGNOFF PASS margao_vp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS margao_vp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Both ``record`` checks passed, release 1.0's against run 9's figures and release 1.1's against run 10a's. The
+whole run took 7,117 s (1 h 59 min) on a machine shared with the drc draws.
+
+``signoff run signoff/margao_vp_eco.toml --release`` on the same layout, with its own ``--out``::
+
+    SIGNOFF PASS margao_vp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock has nothing to compare in a clone that stands alone; ``signoff run --only lock`` passes in the working
+tree with the copied limits.

@@ -21,7 +21,7 @@ Run   Commit    Stage reached  WNS (ps)  TNS (ps)   Hold     Overflow   DRC    C
 8b    c16051e   route, ECO     +5.9      0          +7.6     0          -      54,509    `clean rebuild`_
 9     85d5a23   route, ECO     +5.9      0          +7.6     0          0      54,509    `clean rebuild`_
 10a   d17a154   1.1 ECO        +6.0      0          +7.6     0          0      54,904    `release 1.1`_
-10    d17a154   in progress    -         -          -        -          -      -         `release 1.1`_
+10    d17a154   1.1 ECO        +6.0      0          +7.6     0          0      54,904    `release 1.1`_
 ===== ========= ============== ========= ========== ======== ========== ====== ========= ================
 
 The cell counts of runs 1 and 2 are synthesized counts, and those of runs 3 and 4 are after placement and after
