@@ -18,11 +18,11 @@ holds them against the 1.0 database. What changes for integration:
   from one release.
 - ``spares.tsv`` lists the spare groups (section *Spare cells*).
 
-The views of release 1.1 come from run 10, a clean build of commit d17a154 (runs/08_release11.rst). The views
-of release 1.0 come from flow run 9, a clean build of commit 85d5a23 (runs/07_clean_rebuild.rst). Rebuilding 85d5a23
-gives the same databases, netlist and GDS, byte for byte, and so does d17a154: run 10 equalled run 10a. The 1.0 sources stay in the repository as they
-were; the 1.1 RTL and test changes are ``eco/release11.patch``, which make applies to a copy in
-``build/release11/``.
+The views of release 1.1 come from run 10, a clean build of commit d17a154 (runs/08_release11.rst). The views of
+release 1.0 come from flow run 9, a clean build of commit 85d5a23 (runs/07_clean_rebuild.rst). Rebuilding 85d5a23
+gives the same databases, netlist and GDS, byte for byte, and so does d17a154: run 10 equalled run 10a. The 1.0
+sources stay in the repository as they were; the 1.1 RTL and test changes are ``eco/release11.patch``, which make
+applies to a copy in ``build/release11/``.
 
 Views
 -----
