@@ -6,6 +6,7 @@ import json
 import math
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 import klayout.db as db
@@ -52,6 +53,56 @@ def def_components(path):
     return places
 
 
+def def_wiring(path):
+    """Wiring paths of each signal and each supply net of a DEF, as normalised text, and the DEF units"""
+    text = path.read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        sys.exit(f"drc_windows: {path} has no units")
+    sections = []
+    for keyword in ("NETS", "SPECIALNETS"):
+        section = re.search(rf"^{keyword} \d+ ;(.*?)^END {keyword}", text, re.S | re.M)
+        if not section:
+            sys.exit(f"drc_windows: {path} has no {keyword} section")
+        nets = {}
+        for statement in section.group(1).split(";"):
+            name = re.match(r"\s*-\s+(\S+)", statement)
+            if not name:
+                continue
+            routing = re.search(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\b.*", statement, re.S)
+            paths = re.split(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD)\b|\bNEW\b", routing.group(0))[1:] if routing else []
+            nets[name.group(1)] = tuple(sorted(" ".join(path.split()) for path in paths))
+        sections.append(nets)
+    return sections[0], sections[1], float(units.group(1))
+
+
+def path_boxes(path):
+    """Boxes in DEF units that one wiring path covers: wires between points, vias and patches"""
+    boxes = []
+    last = None
+    for kind, group in re.findall(r"(RECT|VIRTUAL)?\s*\(([^)]*)\)", path):
+        values = group.split()
+        if kind == "RECT":
+            dx1, dy1, dx2, dy2 = map(int, values)
+            boxes.append((last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2))
+            continue
+        x = last[0] if values[0] == "*" else int(values[0])
+        y = last[1] if values[1] == "*" else int(values[1])
+        if last is None or kind == "VIRTUAL":
+            boxes.append((x, y, x, y))
+        else:
+            boxes.append((min(x, last[0]), min(y, last[1]), max(x, last[0]), max(y, last[1])))
+        last = (x, y)
+    return boxes
+
+
+def window_of(x, y, die, pitch_x, pitch_y, columns, rows):
+    """Column and row of the window that holds a point in um"""
+    column = min(max(int((x - die.left) // pitch_x), 0), columns - 1)
+    row = min(max(int((y - die.bottom) // pitch_y), 0), rows - 1)
+    return column, row
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", type=Path, help="signoff output folders of drc runs")
@@ -59,6 +110,8 @@ def main():
     parser.add_argument("--json", type=Path, help="coverage written here")
     parser.add_argument("--added", nargs=2, type=Path, metavar=("START_DEF", "FINAL_DEF"),
                         help="windows that hold a cell of the final DEF missing from the start DEF must be drawn")
+    parser.add_argument("--rerouted", nargs=2, type=Path, metavar=("START_DEF", "FINAL_DEF"),
+                        help="windows that a net crosses whose wiring differs between the DEFs must be drawn")
     args = parser.parse_args()
 
     # Size the grid as the deck's windows of 10 um
@@ -126,16 +179,53 @@ def main():
                   + " ".join(f"({column},{row})" for column, row in undrawn))
             failed = True
 
+    # Windows that a rerouted net crosses in the final DEF
+    # Wiring is compared as a set of paths, so a net written in another order is not taken as rerouted.
+    crossed = {}
+    if args.rerouted:
+        start, start_supply, _ = def_wiring(args.rerouted[0])
+        final, final_supply, scale = def_wiring(args.rerouted[1])
+        rerouted = {name: paths for name, paths in final.items() if start.get(name, ()) != paths}
+
+        # Take only the changed paths of a supply net, from both DEFs, since the whole net crosses every window
+        for name, paths in final_supply.items():
+            old = Counter(start_supply.get(name, ()))
+            new = Counter(paths)
+            changed = sorted((new - old) + (old - new))
+            if changed:
+                rerouted[name] = changed
+                print(f"drc_windows: supply net {name}: {len(changed)} changed paths, whose windows alone count")
+        if not rerouted:
+            print(f"drc_windows: {args.rerouted[1]} reroutes no net of {args.rerouted[0]}")
+            failed = True
+        for name, paths in rerouted.items():
+            for path in paths:
+                for left, bottom, right, top in path_boxes(path):
+                    first = window_of(left / scale, bottom / scale, die, pitch_x, pitch_y, columns, rows)
+                    last = window_of(right / scale, top / scale, die, pitch_x, pitch_y, columns, rows)
+                    for column in range(first[0], last[0] + 1):
+                        for row in range(first[1], last[1] + 1):
+                            crossed.setdefault((column, row), set()).add(name)
+        undrawn = sorted(cell for cell in crossed if cell not in drawn)
+        print(f"drc_windows: {len(rerouted)} rerouted nets in {len(crossed)} windows, "
+              f"{len(crossed) - len(undrawn)} of them drawn")
+        if undrawn:
+            print("drc_windows: windows with rerouted nets not drawn: "
+                  + " ".join(f"({column},{row}) {sorted(crossed[column, row])[0]}" for column, row in undrawn))
+            failed = True
+
     missing = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in drawn]
     print(f"drc_windows: {len(drawn)} of {columns * rows} windows drawn at least once")
     if missing:
         print("drc_windows: not drawn: " + " ".join(f"({column},{row})" for column, row in missing))
     if args.json:
-        args.json.write_text(json.dumps({"columns": columns, "rows": rows,
-                                         "drawn": {f"{c},{r}": runs for (c, r), runs in sorted(drawn.items())},
-                                         "missing": [f"{c},{r}" for c, r in missing],
-                                         "added": {f"{c},{r}": len(names) for (c, r), names in sorted(required.items())}},
-                                        indent=1))
+        coverage = {"columns": columns, "rows": rows,
+                    "drawn": {f"{c},{r}": runs for (c, r), runs in sorted(drawn.items())},
+                    "missing": [f"{c},{r}" for c, r in missing],
+                    "added": {f"{c},{r}": len(names) for (c, r), names in sorted(required.items())}}
+        if args.rerouted:
+            coverage["rerouted"] = {f"{c},{r}": len(names) for (c, r), names in sorted(crossed.items())}
+        args.json.write_text(json.dumps(coverage, indent=1))
     if failed:
         sys.exit("drc_windows: FAIL")
     print("drc_windows: PASS" if not missing else "drc_windows: INCOMPLETE")
