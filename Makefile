@@ -45,9 +45,22 @@ REPAIR_ODB := $(FLOW)/7_5_repair.odb
 RELEASE11_ODB := $(FLOW)/8_final.odb
 RELEASE11_VIEWS := $(FLOW)/8_final.gds $(FLOW)/8_final.def $(FLOW)/8_final.v
 
+# Release 1.2 is release 1.1's database with a metal-only ECO built from the spare cells
+# Its RTL and test changes are eco/release12.patch, which make applies after eco/release11.patch.
+RELEASE11_DIGEST := 6503990f1ed8ba685e0bb5b5a7869f7d3cc4ea642d9c947bb8638d10e63e99ed
+RELEASE12 := build/release12
+RELEASE12_SRC := $(RELEASE12)/src
+RELEASE12_SYNTH := $(RELEASE12_SRC)/build/flow/1_synth.v
+METAL_PATCH_ODB := $(FLOW)/9_1_patch.odb
+METAL_TIMING := $(REPORTS)/9_2_timing.txt
+METAL_ROUTE_ODB := $(FLOW)/9_3_route.odb
+RELEASE12_ODB := $(FLOW)/10_final.odb
+RELEASE12_VIEWS := $(FLOW)/10_final.gds $(FLOW)/10_final.def $(FLOW)/10_final.v
+
 .PHONY: all synth floorplan scan place cts route eco finish release11-sources release11-synth patch eco-place \
-  spares eco-route repair release11 FORCE
-all: finish release11
+  spares eco-route repair release11 release12-sources release12-synth metal-patch metal-timing metal-route release12 \
+  FORCE
+all: finish release11 release12
 
 synth: $(SYNTH_V)
 floorplan: $(FLOORPLAN_ODB)
@@ -63,6 +76,10 @@ eco-route: $(ECO_ROUTE_ODB)
 repair: $(REPAIR_ODB)
 finish: $(FINAL_ODB)
 release11: $(RELEASE11_ODB)
+metal-patch: $(METAL_PATCH_ODB)
+metal-timing: $(METAL_TIMING)
+metal-route: $(METAL_ROUTE_ODB)
+release12: $(RELEASE12_ODB)
 
 FORCE:
 
@@ -240,6 +257,80 @@ $(STAMPS)/eco_finish: $(REPAIR_ODB) FORCE
 $(RELEASE11_ODB) $(RELEASE11_VIEWS) &: $(STAMPS)/eco_finish
 	$(call run_stage,8_final,IN_ODB=$(REPAIR_ODB) SDC=$(SDC) ODB=$(RELEASE11_ODB) $(OPENROAD) flow/eco_finish.tcl)
 	$(call run_stage,8_gds,$(PYTHON_EXE) flow/scripts/stream_gds.py $(FLOW)/8_final.def $(FLOW)/8_final.gds)
+
+# Release 1.2 sources: the tracked files with both patches applied and the bench vectors regenerated
+release12-sources: FORCE
+	@rm -rf $(RELEASE12)/new && mkdir -p $(RELEASE12)/new $(RELEASE12_SRC)
+	@git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(RELEASE12)/new
+	@patch --quiet -p1 -d $(RELEASE12)/new < eco/release11.patch
+	@patch --quiet -p1 -d $(RELEASE12)/new < eco/release12.patch
+	@cd $(RELEASE12)/new && python3 tests/gen/make_cases.py > /dev/null
+	@rsync -rc --delete --exclude /build $(RELEASE12)/new/ $(RELEASE12_SRC)/
+	@rm -rf $(RELEASE12)/new
+	@python3 -c 'import json, sys; \
+	root = sys.argv[1] + "/"; settings = json.load(open(root + "design.json")); bench = settings["bench"]; \
+	settings["files"] = [root + name for name in settings["files"]]; settings["model"] = root + settings["model"]; \
+	bench["files"] = [root + name for name in bench["files"]]; bench["data"] = [root + name for name in bench["data"]]; \
+	bench["plusargs"] = [entry + " +cases=" + root + "tests/cases" for entry in bench["plusargs"]]; \
+	json.dump(settings, open(sys.argv[2] + ".new", "w"), indent=2)' $(RELEASE12_SRC) $(RELEASE12)/design.json
+	@if ! cmp -s $(RELEASE12)/design.json.new $(RELEASE12)/design.json; then \
+	  mv $(RELEASE12)/design.json.new $(RELEASE12)/design.json; else rm $(RELEASE12)/design.json.new; fi
+	@echo "flow: release 1.2 sources in $(RELEASE12_SRC)"
+
+# Release 1.2 synthesis by the flow's own script, in the copy
+release12-synth: release12-sources
+	@$(MAKE) --no-print-directory -C $(RELEASE12_SRC) synth
+
+$(RELEASE12_SYNTH): release12-synth
+
+# Metal-only patch of release 1.1's final database, which must equal run 10's
+# The start's parasitics are extracted first, in a session of their own, since extraction rewrites wires in memory.
+$(STAMPS)/metal_patch: $(RELEASE11_ODB) $(RELEASE12_SYNTH) FORCE
+	@$(STAMP) $@ $(RELEASE11_ODB) $(RELEASE12_SYNTH) flow/metal_patch.py flow/metal_route.py flow/metal_extract.tcl \
+	  flow/scripts/eco_netlist.py $(COMMON) $(SDC_FILES)
+
+$(METAL_PATCH_ODB): $(STAMPS)/metal_patch
+	@if ! echo "$(RELEASE11_DIGEST)  $(RELEASE11_ODB)" | sha256sum --check --status; then \
+	  echo "flow: $(RELEASE11_ODB) differs from release 1.1's (run 10)"; exit 1; \
+	fi
+	$(call run_stage,9_0_extract,IN_ODB=$(RELEASE11_ODB) SPEF=$(FLOW)/9_0_start.spef $(OPENROAD) flow/metal_extract.tcl)
+	$(call run_stage,9_1_patch,SDC=$(SDC) openroad -python -no_splash -exit flow/metal_patch.py \
+	  --start $(RELEASE11_ODB) --spef $(FLOW)/9_0_start.spef --synth $(RELEASE12_SYNTH) \
+	  --liberty "$(FLOW)/lib/*_SS_*.lib" --out $@ --report $(REPORTS)/9_1_patch.txt \
+	  --spares $(REPORTS)/9_1_patch_spares.tsv --nets $(REPORTS)/9_1_patch_nets.json)
+
+# Timing of the patch before routing, with the new branches estimated
+$(STAMPS)/metal_timing: $(METAL_PATCH_ODB) FORCE
+	@$(STAMP) $@ $(METAL_PATCH_ODB) $(RELEASE11_ODB) flow/metal_timing.tcl flow/scripts/spef_without.py $(COMMON) \
+	  $(SDC_FILES)
+
+# The same figures of release 1.1, on its extraction alone, stand beside them.
+$(METAL_TIMING): $(STAMPS)/metal_timing
+	python3 flow/scripts/spef_without.py $(FLOW)/9_0_start.spef $(REPORTS)/9_1_patch_nets.json $(FLOW)/9_2_kept.spef
+	$(call run_stage,9_2_reference,IN_ODB=$(RELEASE11_ODB) SPEF=$(FLOW)/9_0_start.spef SDC=$(SDC) \
+	  OUT=$(REPORTS)/9_2_reference.txt $(OPENROAD) flow/metal_timing.tcl)
+	$(call run_stage,9_2_timing,IN_ODB=$(METAL_PATCH_ODB) SPEF=$(FLOW)/9_2_kept.spef SDC=$(SDC) \
+	  NETS=$(REPORTS)/9_1_patch_nets.json OUT=$(REPORTS)/9_2_patched.txt $(OPENROAD) flow/metal_timing.tcl)
+	@join $(REPORTS)/9_2_reference.txt $(REPORTS)/9_2_patched.txt | \
+	  awk 'BEGIN {print "figure release_1.1 patched"} {print} $$3 < 0 {bad = 1} END {exit bad}' > $@.new || \
+	  { cat $@.new; echo "flow: the patch misses timing before routing"; exit 1; }
+	@mv $@.new $@ && cat $@
+
+# Routing of the new branches, with every other wire held
+$(STAMPS)/metal_route: $(METAL_PATCH_ODB) $(METAL_TIMING) FORCE
+	@$(STAMP) $@ $(METAL_PATCH_ODB) $(REPORTS)/9_1_patch_nets.json flow/metal_route.py $(COMMON)
+
+$(METAL_ROUTE_ODB): $(STAMPS)/metal_route
+	$(call run_stage,9_3_route,openroad -python -no_splash -exit flow/metal_route.py --in $(METAL_PATCH_ODB) \
+	  --nets $(REPORTS)/9_1_patch_nets.json --out $@ --report $(REPORTS)/9_3_route.txt)
+
+# Final views of release 1.2
+$(STAMPS)/metal_finish: $(METAL_ROUTE_ODB) FORCE
+	@$(STAMP) $@ $(METAL_ROUTE_ODB) flow/metal_finish.tcl flow/scripts/stream_gds.py $(COMMON) $(SDC_FILES)
+
+$(RELEASE12_ODB) $(RELEASE12_VIEWS) &: $(STAMPS)/metal_finish
+	$(call run_stage,10_final,IN_ODB=$(METAL_ROUTE_ODB) SDC=$(SDC) ODB=$(RELEASE12_ODB) $(OPENROAD) flow/metal_finish.tcl)
+	$(call run_stage,10_gds,$(PYTHON_EXE) flow/scripts/stream_gds.py $(FLOW)/10_final.def $(FLOW)/10_final.gds)
 
 # Project checks and sign-off
 include checks.mk

@@ -16,11 +16,13 @@ views: $(MACRO_LIBS)
 $(MACRO_LIBS) &: scripts/strip_macro_liberty.py
 	python3 scripts/strip_macro_liberty.py --out build/views
 
-# Sign-off on the sources, of release 1.0 and of the ECO's patched copy
+# Sign-off on the sources, of release 1.0 and of the ECOs' patched copies
 ECO_CONFIG ?= signoff/margao_vp_eco.toml
-signoff-quick: $(MACRO_LIBS) release11-sources
+METAL_CONFIG ?= signoff/margao_vp_metal.toml
+signoff-quick: $(MACRO_LIBS) release11-sources release12-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick_eco
+	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick_metal
 
 # Constraints and taps on the placed database
 early: $(PLACED_ODB) $(MACRO_LIBS)
@@ -35,15 +37,17 @@ check-utilization: $(FLOORPLAN_ODB) $(PLACED_ODB)
 
 checks: check-floorplan check-utilization
 
-# Bench at the smallest queue depth that the specification accepts, on both releases
-check-depth: release11-sources
+# Bench at the smallest queue depth that the specification accepts, on every release
+check-depth: release11-sources release12-sources
 	python3 tests/depth/run_depth.py --work build/depth
 	cd $(RELEASE11_SRC) && python3 tests/depth/run_depth.py --work build/depth
+	cd $(RELEASE12_SRC) && python3 tests/depth/run_depth.py --work build/depth
 
 # March C- against the macro models' faults, and the wrong marches on the RTL
-check-march: release11-sources
+check-march: release11-sources release12-sources
 	python3 tests/bist/march_faults.py
 	cd $(RELEASE11_SRC) && python3 tests/bist/march_faults.py
+	cd $(RELEASE12_SRC) && python3 tests/bist/march_faults.py
 
 check-march-variants:
 	python3 tests/bist/march_variants.py --work build/bist/variants
@@ -57,13 +61,17 @@ ci: signoff-quick early checks check-depth check-march
 
 # Hand-off views
 HANDOFF ?= build/handoff
-HANDOFF_ODB ?= $(RELEASE11_ODB)
-HANDOFF_GDS ?= $(FLOW)/8_final.gds
+HANDOFF_ODB ?= $(RELEASE12_ODB)
+HANDOFF_GDS ?= $(FLOW)/10_final.gds
 HANDOFF_LOGS ?= build/views_out/logs
 HANDOFF_PLACE_LOG ?= $(LOGS)/3_place.log
 ECO_REPORT ?= $(REPORTS)/7_1_patch.txt
 HANDOFF_BUMPS ?= signoff/margao_vp.bumps.toml
-SIGNOFF_OUT ?= build/signoff/margao_vp_eco
+SIGNOFF_OUT ?= build/signoff/margao_vp_metal
+
+# Spares that the metal-only ECO uses, empty for an earlier release
+HANDOFF_USED ?= $(REPORTS)/9_1_patch_spares.tsv
+USED = $(if $(HANDOFF_USED),--used $(HANDOFF_USED))
 HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,SS FF,$(HANDOFF)/$(mode)_$(corner).sdc))
 HANDOFF_LAYOUT := $(HANDOFF)/margao_vp.v $(HANDOFF)/margao_vp.lef $(HANDOFF)/margao_vp.spef
 HANDOFF_LIBERTY := $(HANDOFF)/margao_vp_SS.lib $(HANDOFF)/margao_vp_FF.lib
@@ -168,13 +176,13 @@ $(HANDOFF)/margao_vp.pins: flow/margao_vp.pins
 
 # Scan chain table, held to the scan check's own trace and shift of the hand-off netlist
 # The table is written aside and copied only after the check, so that a failed check leaves no table behind.
-$(HANDOFF_SCAN) &: $(HANDOFF_ODB) $(HANDOFF)/margao_vp.v $(HANDOFF_PLACE_LOG) $(ECO_REPORT) scripts/scan_chains.py \
-  scripts/check_scan.py
+$(HANDOFF_SCAN) &: $(HANDOFF_ODB) $(HANDOFF)/margao_vp.v $(HANDOFF_PLACE_LOG) $(ECO_REPORT) $(HANDOFF_USED) \
+  scripts/scan_chains.py scripts/check_scan.py
 	@rm -rf $(HANDOFF_LOGS)/scan && mkdir -p $(HANDOFF_LOGS)/scan
 	$(call run_view,scan_table,openroad -python -no_splash -exit scripts/scan_chains.py table $(HANDOFF_ODB) \
-	  --table $(HANDOFF_LOGS)/scan/chains.tsv --order $(HANDOFF_LOGS)/scan/order.txt)
+	  --table $(HANDOFF_LOGS)/scan/chains.tsv --order $(HANDOFF_LOGS)/scan/order.txt $(USED))
 	$(call run_view,scan_check,python3 scripts/check_scan.py $(HANDOFF)/margao_vp.v \
-	  --listing $(HANDOFF_LOGS)/scan/order.txt --flow-log $(HANDOFF_PLACE_LOG) --inserted $(ECO_REPORT) \
+	  --listing $(HANDOFF_LOGS)/scan/order.txt --flow-log $(HANDOFF_PLACE_LOG) --inserted $(ECO_REPORT) $(USED) \
 	  --work $(HANDOFF_LOGS)/scan/work)
 	$(call run_view,scan_compare,python3 scripts/scan_chains.py compare $(HANDOFF_LOGS)/scan/chains.tsv \
 	  $(HANDOFF_LOGS)/scan_check.log)
@@ -182,10 +190,11 @@ $(HANDOFF_SCAN) &: $(HANDOFF_ODB) $(HANDOFF)/margao_vp.v $(HANDOFF_PLACE_LOG) $(
 	@mkdir -p $(HANDOFF)/scan
 	cp $(HANDOFF_LOGS)/scan/chains.tsv $(HANDOFF_LOGS)/scan/order.txt $(HANDOFF)/scan/
 
-# Spare groups, checked complete and tied as they are listed
-$(HANDOFF)/spares.tsv: $(HANDOFF_ODB) scripts/spare_table.py
+# Spare groups, checked complete and tied or used as they are listed
+$(HANDOFF)/spares.tsv: $(HANDOFF_ODB) $(HANDOFF_USED) scripts/spare_table.py
 	@mkdir -p $(HANDOFF)
-	$(call run_view,spare_table,openroad -python -no_splash -exit scripts/spare_table.py $(HANDOFF_ODB) --table $@)
+	$(call run_view,spare_table,openroad -python -no_splash -exit scripts/spare_table.py $(HANDOFF_ODB) --table $@ \
+	  $(USED) $(if $(HANDOFF_USED),--groups $(HANDOFF)/spare_groups.tsv))
 	@tail -n 1 $(HANDOFF_LOGS)/spare_table.log
 
 # Static drop from the last full sign-off run
@@ -215,7 +224,8 @@ $(HANDOFF)/ir/figures.json: FORCE
 SIGNOFF_LOGS ?= build/checks/signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := signoff check_scan check_xprop check_floorplan check_utilization_slvt signoff_eco check_scan_eco \
-  check_xprop_eco check_floorplan_eco check_utilization_slvt_eco
+  check_xprop_eco check_floorplan_eco check_utilization_slvt_eco signoff_metal check_scan_metal check_xprop_metal \
+  check_floorplan_metal check_utilization_slvt_metal
 
 # Run one sign-off step with its log, and note its result
 define signoff_step
@@ -226,9 +236,9 @@ define signoff_step
 	echo "signoff: $(1) $$result"
 endef
 
-# Release 1.0, then release 1.1 as the ECO on it
+# Release 1.0, release 1.1 as the ECO on it, and release 1.2 as the metal-only ECO on release 1.1
 signoff: $(MACRO_LIBS)
-	$(MAKE) finish release11
+	$(MAKE) finish release11 release12
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS))
 	$(call signoff_step,check_scan,python3 scripts/check_scan.py $(FLOW)/6_final.v --flow-log $(LOGS)/3_place.log \
@@ -248,6 +258,16 @@ signoff: $(MACRO_LIBS)
 	  --floorplan $(FLOORPLAN_ODB) --placed $(RELEASE11_ODB))
 	$(call signoff_step,check_utilization_slvt_eco,$(OPENROAD_PYTHON) scripts/check_utilization_slvt.py \
 	  --floorplan $(FLOORPLAN_ODB) --design $(RELEASE11_ODB))
+	$(call signoff_step,signoff_metal,signoff run $(METAL_CONFIG) $(SIGNOFF_ARGS))
+	$(call signoff_step,check_scan_metal,python3 scripts/check_scan.py $(FLOW)/10_final.v \
+	  --flow-log $(LOGS)/3_place.log --inserted $(ECO_REPORT) --used $(REPORTS)/9_1_patch_spares.tsv \
+	  --work $(SIGNOFF_LOGS)/scan_metal)
+	$(call signoff_step,check_xprop_metal,python3 scripts/check_xprop.py --netlist $(FLOW)/10_final.v \
+	  --work $(SIGNOFF_LOGS)/xprop_metal)
+	$(call signoff_step,check_floorplan_metal,$(OPENROAD_PYTHON) scripts/check_floorplan.py \
+	  --floorplan $(FLOORPLAN_ODB) --placed $(RELEASE12_ODB))
+	$(call signoff_step,check_utilization_slvt_metal,$(OPENROAD_PYTHON) scripts/check_utilization_slvt.py \
+	  --floorplan $(FLOORPLAN_ODB) --design $(RELEASE12_ODB))
 	$(signoff_summary)
 
 # Print the results, and fail on any step that failed
@@ -256,7 +276,7 @@ define signoff_summary
 	@echo; printf "%-24s %-8s %s\n" step result seconds; overall=PASS; \
 	for step in $(SIGNOFF_STEPS); do \
 	  read -r result seconds <<< "$$(sed -n "s/^$$step //p" $(SIGNOFF_LOGS)/results.txt)"; \
-	  if [ $$step = signoff ] || [ $$step = signoff_eco ]; then \
+	  if [ $$step = signoff ] || [ $$step = signoff_eco ] || [ $$step = signoff_metal ]; then \
 	    verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(SIGNOFF_LOGS)/$$step.log | tail -n 1); \
 	    if [ "$$result" = PASS ]; then result=$${verdict:-FAIL}; elif [ "$$verdict" = ERROR ]; then result=ERROR; fi; \
 	  elif [ "$$result" = FAIL ] && grep -qs "^$$step[[:space:]]" signoff/pending; then \
@@ -281,9 +301,9 @@ margins:
 # Windows that sign-off's drc draws have covered, over the runs named in DRC_RUNS
 DRC_RUNS ?= $(SIGNOFF_OUT)
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --gds $(FLOW)/8_final.gds --json build/margins/drc_windows.json \
-	  --added $(FLOW)/6_final.def $(FLOW)/8_final.def
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS) --gds $(FLOW)/10_final.gds --json build/margins/drc_windows.json \
+	  --rerouted $(FLOW)/8_final.def $(FLOW)/10_final.def
 
 # Layout picture for the records
 picture:
-	ODB=$(RELEASE11_ODB) OUT=build/margins/margao_vp_routed.jpg openroad -exit -no_init -no_splash scripts/layout_picture.tcl
+	ODB=$(RELEASE12_ODB) OUT=build/margins/margao_vp_routed.jpg openroad -exit -no_init -no_splash scripts/layout_picture.tcl
