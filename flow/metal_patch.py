@@ -312,7 +312,8 @@ def main():
         if not choices:
             fail("no net carries " + name)
         choices.sort(key=lambda choice: choice[:3])
-        unbuffered, distance, net_name, polarity, net, slack, x, y = choices[0]
+        unbuffered, _, net_name, polarity, net, slack, x, y = choices[0]
+        distance = abs(x - home_x) + abs(y - home_y)
         note("tap %s: %s%s, %s, slack %.1f ps, %.1f um from the home group" % (
             name, "" if polarity else "~", net_name, "driven by its register or logic" if unbuffered else "buffered",
             slack, distance / dbu))

@@ -73,6 +73,16 @@ def wire_parts(wire):
     return segments, vias
 
 
+def lengthened(box, extension):
+    """A routing layer's box extended at both ends along the layer's direction"""
+    layer, x1, y1, x2, y2 = box
+    if layer.getType() != "ROUTING":
+        return box
+    if layer.getDirection() == "HORIZONTAL":
+        return (layer, x1 - extension, y1, x2 + extension, y2)
+    return (layer, x1, y1 - extension, x2, y2 + extension)
+
+
 def overlaps(box, area):
     return box[1] < area[2] and box[3] > area[0] and box[2] < area[3] and box[4] > area[1]
 
@@ -156,12 +166,18 @@ def main():
             min(die.xMax(), area[2] + margin), min(die.yMax(), area[3] + margin))
     note("routing area %.2f %.2f %.2f %.2f um" % tuple(value / dbu for value in area))
 
+    # Add a copy of each held metal shape lengthened along its layer's direction by the end-of-line keep-out
+    # The router applies no end-of-line rule to a held shape's end, and a new wire ended 50 nm from one on M4 in a
+    # trial, inside the rule's keep-out of 48 nm. The shape itself stays too, since the router keeps corner
+    # spacing only to the corners of an obstruction.
+    end_of_line = int(0.048 * dbu)
+
     # Take every other net out of the router's sight
     # Each held net's wire is detached and its cell pins disconnected, and the shapes of the wire inside the
-    # routing area stand as special wires of the net, so that the router keeps its spacing rules to them.
-    # Obstructions served less well: the router left end-of-line and spacing errors against them. A kept wire of
-    # a routed net stands as obstructions, and its net is routed from one of its pins to the new ones. Everything
-    # is put back after routing.
+    # routing area stand both as special wires of the net and as obstructions. In trials the router kept only some
+    # rules to each kind: against obstructions alone it left end-of-line and spacing errors, against special wires
+    # alone corner spacing errors. A kept wire of a routed net stands as obstructions, and its net is routed from
+    # one of its pins to the new ones. Everything is put back after routing.
     untouchable = [inst for inst in block.getInsts() if inst.isDoNotTouch()]
     for inst in untouchable:
         inst.setDoNotTouch(False)
@@ -197,6 +213,11 @@ def main():
                         odb.dbSBox_create(swire, box[0], box[1], box[2], box[3], box[4], "NONE")
                     for via, x, y in vias:
                         odb.dbSBox_create(swire, via, x, y, "NONE")
+                    for box in wire_boxes(wire):
+                        if overlaps(box, area):
+                            obstructions.append(odb.dbObstruction_create(block, *box))
+                            if box[0].getType() == "ROUTING":
+                                obstructions.append(odb.dbObstruction_create(block, *lengthened(box, end_of_line)))
                     special.append(net)
                     shapes += len(segments) + len(vias)
             if keep:
@@ -215,7 +236,7 @@ def main():
             held += 1
     for net in special:
         net.setSpecial()
-    note("%d nets held, %d of them as special nets with %d shapes, %d obstructions from kept wires" % (
+    note("%d nets held, %d of them as special nets with %d shapes, %d obstructions" % (
         held, len(special), shapes, len(obstructions)))
 
     # Block every routing layer outside the area

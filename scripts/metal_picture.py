@@ -47,11 +47,22 @@ def main():
     dbu = final.getDefUnits()
     used = {line.split("\t")[0] for line in open(args.used) if line.strip() and not line.startswith(("#", "cell\t"))}
 
-    # Collect the new shapes
+    # Collect the new and removed shapes, and the layers that they change
     new = []
-    for name, boxes in after.items():
-        new += [(name, box) for box in boxes - before.get(name, set())]
-    print("metal_picture: %d new shapes on %d nets" % (len(new), len({name for name, _ in new})))
+    removed = []
+    for name in sorted(set(before) | set(after)):
+        new += [(name, box) for box in after.get(name, set()) - before.get(name, set())]
+        removed += [(name, box) for box in before.get(name, set()) - after.get(name, set())]
+    print("metal_picture: %d new shapes on %d nets, %d removed on %d nets" % (
+        len(new), len({name for name, _ in new}), len(removed), len({name for name, _ in removed})))
+    layers = {}
+    for kind, items in (("new", new), ("removed", removed)):
+        for name, box in items:
+            layers.setdefault(box[0], {"new": 0, "removed": 0})[kind] += 1
+    order = [layer.getName() for layer in final.getDb().getTech().getLayers()]
+    for layer in sorted(layers, key=order.index):
+        print("metal_picture: layer %-4s %5d new, %5d removed" % (layer, layers[layer]["new"],
+                                                                 layers[layer]["removed"]))
 
     die = final.getDieArea()
     width = die.dx() / dbu * SCALE
@@ -73,7 +84,7 @@ def main():
         if inst.getMaster().isBlock():
             box = inst.getBBox()
             lines.append('<rect x="%.1f" y="%.1f" width="%.1f" height="%.1f" fill="#dddddd" stroke="#999999"/>' % (
-                x(box.xMin()), y(box.yMax()), box.dx() / dbu * SCALE, box.dy() / dbu * SCALE))
+                x(box.xMin()), y(box.yMax()), (box.xMax() - box.xMin()) / dbu * SCALE, (box.yMax() - box.yMin()) / dbu * SCALE))
 
     # Draw the spare groups, used ones filled
     groups = {}
@@ -87,7 +98,7 @@ def main():
         x2 = max(inst.getBBox().xMax() for inst in insts)
         y2 = max(inst.getBBox().yMax() for inst in insts)
         taken = sum(1 for inst in insts if inst.getName() in used)
-        fill = "#ff7f0e" if taken else "none"
+        fill = "#ff7f0e" if taken else "#fde3cc"
         lines.append('<rect x="%.1f" y="%.1f" width="%.1f" height="%.1f" fill="%s" stroke="#ff7f0e" '
                      'stroke-width="2"><title>%s: %d of %d cells used</title></rect>' % (
                          x(x1) - 4, y(y2) - 4, (x2 - x1) / dbu * SCALE + 8, (y2 - y1) / dbu * SCALE + 8, fill,
@@ -104,7 +115,7 @@ def main():
     # Write the key
     key = " ".join('<tspan fill="%s">%s</tspan>' % (colour, layer) for layer, colour in COLOURS.items())
     lines.append('<text x="4" y="%.0f" font-family="sans-serif" font-size="14">New wires on %s. Spare groups: '
-                 'filled when used, open when free.</text>' % (height + 24, key))
+                 'dark when used, light when free.</text>' % (height + 24, key))
     lines.append("</svg>")
     with open(args.svg, "w") as handle:
         handle.write("\n".join(lines) + "\n")
