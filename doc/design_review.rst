@@ -12,6 +12,12 @@ are left free of dont_touch and take a clock leaf of the core tree in the ECO. A
 ``TABLE_DIS`` and ``BIST_FAIL``, and software writes the disables again after it. A skipped read of a disabled
 table would use the compare's own L1 sample, and the design skips none.
 
+Release 1.2, which adds ``ERR.CTRL_BUSY`` in metal and vias alone with the spare cells of release 1.1, had the
+same review, which found R16 to R20. Its lesser points went into the plan directly. ``frozen`` holds M8, M9 and
+V8 as layers. No diode is inserted, since a diode is a base-layer cell. The ``ID`` change bypasses release
+1.1's read-back gate of bit 0 in metal. The interface says what the ``CTRL`` writes after a BIST do to
+``CTRL_BUSY``. The 1.2 stages have scripts of their own, so that the stamps of the 1.1 stages stay as they are.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -158,3 +164,52 @@ table would use the compare's own L1 sample, and the design skips none.
      - Bench run ``disables``, section ``disables_r15`` (T4 disabled, T3 useful, a wrong T2 provider twice,
        checked against the model: the first commit clears the useful bit of T3 and the second allocates into
        T3).
+   * - R16
+     - Idle taken from ``lkp_valid`` and ``cmt_valid`` at the pins runs about 210 um of wire from the south
+       edge through RVT x1 spare gates to a flop beside the register file, 400 to 650 ps more than the path to
+       the pin register, and puts a new setup arc on both inputs into the hand-off Liberty. The first plan also
+       named a commit stage C3 that has no register.
+     - High
+     - Idle comes from registered signals only: the L1 pin register, the L2 and L3 valids, the C1 pin register,
+       the C2 training register and a queue count of 0. Work at the pins in the cycle of the write already uses
+       the new ``CTRL`` and is not counted.
+     - :doc:`interface`, section *Core idle and CTRL_BUSY*. Bench run ``registers`` (a ``CTRL`` write in each
+       stage, queue empty and not). Setup at SS before routing (``9_2_timing.txt``) and at sign-off, with the
+       input rows of the margin table against release 1.1.
+   * - R17
+     - The nearest chain to the register file can be the ``cfg_clk`` chain. A ``clk`` flop on it fails the
+       scan check, the floorplan check and the chain table, and its hop crosses two unrelated trees.
+     - High
+     - The spare flop joins a ``clk`` chain, never the ``cfg_clk`` chain.
+     - ``scripts/check_scan.py --used`` on the final netlist, and the chain table of ``make handoff``, each
+       shown failing on a spare flop placed on the ``cfg_clk`` chain.
+   * - R18
+     - The spare flop's leaf is fixed. Between two chain flops chosen by distance, the new hop carries the
+       arrival difference of two leaves, and with SDFHx1 clock-to-QN of about 50 ps at FF it fails hold once
+       that difference passes about 33 ps. Only spare buffers could pad it.
+     - High
+     - The spare flop goes directly behind a chain flop on its own clock leaf net and takes over that flop's
+       scan connection.
+     - Hold at FF before routing (``9_2_timing.txt``, both hops of the spare flop) and at sign-off, and the scan
+       shift simulation of ``scripts/check_scan.py`` through the changed chain.
+   * - R19
+     - Every spare gate is dont_touch, so the first pin move fails. With the flag cleared, the spare table fails
+       on each used gate, the chain table refuses a spare flop on a chain, and the drc window count finds no
+       added cell.
+     - High
+     - The patch clears dont_touch on the spare gates it uses and writes the list of used spare pins
+       (``9_1_patch_spares.tsv``). The spare table, the chain table and the scan check read it, and the window
+       count takes the windows of rerouted nets.
+     - ``make handoff`` (spare table with used and free cells), ``check_scan_metal`` in ``make signoff`` and
+       ``make drc-windows`` on the 1.2 GDS, each shown failing once on a bad input.
+   * - R20
+     - The idle signals feed the allocation clock-gate enables and the queue registers. Rerouting each tapped
+       net whole and adding a pin can cost several ps where release 1.1 needed four flavour swaps, which a
+       metal-only change forbids.
+     - High
+     - Taps only on nets with at least 30 ps of routed slack, preferring buffered copies, and none in the fan-in
+       of the allocation clock-gate enables. Tapped nets keep their wires and only the new branches are routed,
+       with every other net held. The patch is timed with estimated branches before routing.
+     - ``frozen`` with ``nets_rerouted`` at most the nets whose pins changed, and setup and hold at sign-off in
+       run 11 with the margin table against run 10. The L3 valid has no copy outside the enable fan-in, so it
+       is tapped at its register (68.7 ps of slack), and runs/09_release12.rst lists this.

@@ -7,6 +7,20 @@ of the 16 cores. This page lists what you need to place it, connect it and time 
 Releases
 --------
 
+Release 1.2 adds ``ERR.CTRL_BUSY`` (``ID`` revision 3) to release 1.1 in metal and vias alone. It is built from
+the spare cells of release 1.1 on release 1.1's routed database, and every cell, master and place, fill
+included, stays as release 1.1 has it. Sign-off's ``frozen`` check holds the ports, pins, pin order, outline,
+base layers and clock tree against the 1.1 database, and M8, M9 and V8 as well. What changes for integration:
+
+- No pin or timing arc changes. Software sees ``ID`` = 0x4D560003 and ``ERR``\ [5], ``CTRL_BUSY``, which a
+  ``CTRL`` write sets when the core is not idle (:doc:`interface`, section *Core idle and CTRL_BUSY*).
+- The timing views, netlist, SPEF, GDS and hand-off constraints are those of the 1.2 layout. Take all of them
+  from one release.
+- ``spares.tsv`` marks the spares that release 1.2 uses, and ``spare_groups.tsv`` counts used and free cells in
+  each group (section *Spare cells*).
+- Only metal and via masks from M1 to M7 change (V0 to V6 and M1 to M7 as the run record lists them); the base
+  layers and M8, V8 and M9 stay as release 1.1 has them.
+
 Release 1.1 adds per-table disables (``CTRL.TABLE_DIS``, ``ID`` revision 2) and 28 groups of spare cells to the
 signed-off layout of release 1.0, by an ECO on its routed database. Nothing changes at the boundary: the ports,
 pins, pin order, outline and placement of every cell of release 1.0 are kept, and sign-off's ``frozen`` check
@@ -66,7 +80,10 @@ that read it. Every generated file names its generator and the database on its f
      - Scan chain table and shift order
      - ``scripts/scan_chains.py``
    * - ``spares.tsv``
-     - Spare groups: place, cells and the clock net of each flop
+     - Spare groups: place, cells, the clock net of each flop, and which cells release 1.2 uses
+     - ``scripts/spare_table.py``
+   * - ``spare_groups.tsv``
+     - Used and free cells of each spare group
      - ``scripts/spare_table.py``
    * - ``ir/``
      - Static drop at the peak workload, with a summary and a map
@@ -242,6 +259,14 @@ chain, and its SE and SI stay tied low until an ECO connects them.
 master and location, and the clock net of its flop. The script fails on an incomplete group, an untied input or
 a connected output. Instances are named ``spare_<row>_<column>_<kind><n>``, with row 0 at the south edge and
 column 0 at the west edge. The spares count in the block's cell, SLVT and utilization figures.
+
+Release 1.2 uses some of the spares. The patch lists every pin it moved on a spare in
+``build/flow/reports/9_1_patch_spares.tsv`` (cell, pin, old net, new net), and ``make handoff`` passes that list
+to the spare table, which then marks each cell used or free, gives the nets of the used ones and checks them
+against the database, and writes ``spare_groups.tsv`` with the used and free cells of each group. A used gate has
+dont_touch cleared, and an unused one keeps it. The flop that holds ``CTRL_BUSY`` is a spare flop on a ``clk``
+scan chain, right behind a chain flop on its own clock leaf, and the chain table shows it there. Run 11's record
+(runs/09_release12.rst) names the used spares. A later change can take any spare that the table lists as free.
 
 Known weaknesses
 ----------------

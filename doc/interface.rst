@@ -223,7 +223,9 @@ BIST start during traffic                   Refused unless ``TRACK_EN`` and ``PR
                                             ``ERR.BIST_REFUSED`` and starts nothing.
 Register write and traffic                  A write takes effect at the end of the core cycle in which it
                                             is performed. For lookups or commits near that cycle the order
-                                            is free, so change enables with the core idle.
+                                            is free, so change enables with the core idle. A ``CTRL`` write
+                                            with the core not idle sets ``ERR.CTRL_BUSY``, as *Core idle
+                                            and CTRL_BUSY* defines.
 ``TABLE_DIS`` write and traffic             A lookup or commit presented in the cycle in which the write is
                                             performed, or later, uses the new disables, and one presented
                                             earlier uses the old ones. The register port does not show that
@@ -258,7 +260,7 @@ fields.
 ======= =============== ====== ============ ===============================================================
 Address Name            Access Reset        Fields
 ======= =============== ====== ============ ===============================================================
-0x00    ``ID``          RO     0x4D560002   Block identifier, [7:0] the revision
+0x00    ``ID``          RO     0x4D560003   Block identifier, [7:0] the revision (3)
 0x01    ``CTRL``        RW     0x00000007   [0] ``TRACK_EN``, [1] ``PRED_EN``, [2] ``ALLOC_EN``,
                                             [6:3] ``TABLE_DIS``, one bit for each of T1 to T4
 0x02    ``FPC``         RW     0x0016C920   [3k+2:3k] ``P``\ *k* for *k* = 0 to 6, the increment
@@ -269,7 +271,8 @@ Address Name            Access Reset        Fields
                                             [2] ``DONE`` (RO), [3] ``FAIL`` (RO, any macro failed)
 0x05    ``BIST_FAIL``   RO     0x00000000   [13:0] one bit per macro, see :doc:`plan`
 0x06    ``ERR``         W1C    0x00000000   [0] ``WB_DONE``, [1] ``WB_SAME``, [2] ``CMT_EMPTY``,
-                                            [3] ``CMT_NOT_DONE``, [4] ``BIST_REFUSED``
+                                            [3] ``CMT_NOT_DONE``, [4] ``BIST_REFUSED``,
+                                            [5] ``CTRL_BUSY``
 0x07    ``STATUS``      RO     0x00000000   [5:0] entries in the queue, [6] ``INIT_BUSY`` (either
                                             initialization, so 1 in cycles *r* + 2 to *r* + 65 after a
                                             core reset), [7] ``BIST_BUSY`` (BIST and its initialization)
@@ -309,8 +312,9 @@ BIST and the table initialization ignore ``TABLE_DIS``. BIST tests every macro, 
 every metadata row, of disabled tables too. A core reset clears ``TABLE_DIS`` together with ``BIST_FAIL``, so
 every table is back in service after it, and you must write the disables again after each core reset (or run
 BIST again to find them). Release 1.0 ignored writes to bits 3 to 6 and read them as 0, so software written
-for it writes zeros there and keeps every table in service. Read the revision in ``ID``\ [7:0] (2 here) to
-learn whether ``TABLE_DIS`` exists.
+for it writes zeros there and keeps every table in service. Read the revision in ``ID``\ [7:0] to tell the
+releases apart: 1 is release 1.0, 2 is release 1.1 and 3 is release 1.2. ``TABLE_DIS`` exists from revision 2,
+and ``ERR.CTRL_BUSY`` from revision 3.
 
 After a BIST with ``BIST.FAIL`` set, answer each bit of ``BIST_FAIL`` as follows.
 
@@ -329,6 +333,69 @@ A ``CTRL`` write sets all seven bits, so write the disables together with the en
 the enables still at 0, and then with the enables set. A single write that sets ``TRACK_EN`` and the disables
 together can track up to two lookups that chose their provider with the old disables, because ``TRACK_EN`` is
 sampled in L3 and the disables in L1.
+
+Core idle and ``CTRL_BUSY``
+---------------------------
+
+Change ``CTRL`` only with the core idle. ``ERR.CTRL_BUSY`` (bit 5) tells you when a ``CTRL`` write met a busy core.
+It is set at the end of core cycle *t* when a write to ``CTRL`` is performed in cycle *t* and the core is not
+idle in cycle *t*. The write itself takes effect as usual, and the bit only reports it. Releases 1.0 and 1.1
+read ``ERR``\ [5] as 0.
+
+The core is idle in cycle *t* when all of these hold:
+
+- No lookup is in L1, L2 or L3.
+- No commit is in C1, and no commit that trained is in C2.
+- The queue is empty, so ``STATUS``\ [5:0] reads 0 in cycle *t*.
+
+A lookup presented in cycle *p* is in L1 in cycle *p* + 1 in every case, also while the table initialization or
+BIST is busy and when L1 discards it. It is in L2 in cycle *p* + 2 and in L3 in cycle *p* + 3 unless it is
+stopped first, and a stopped lookup is in no later stage. L1 stops every lookup while the initialization or BIST
+is busy. A branch flush presented in cycle *b*, taken or ignored, stops the lookups in L1 and L2 in cycle
+*b* + 1. A value flush with ``vfl_valid`` high in cycle *m* + 1 stops the lookups in L1 and L2 in cycle *m*,
+and those in L1 in cycles *m* + 1 and *m* + 2. ``TRACK_EN`` = 0 and a full queue stop nothing, so an untracked
+lookup is still in L3.
+
+A commit presented in cycle *n* is in C1 in cycle *n* + 1, also when it finds the queue empty. It is in C2 in
+cycle *n* + 2 only when it trained, which is when it removed an entry that had been written back. Results in
+W1 and W2 do not count. Neither do the lookup and the commit presented in cycle *t* (L0 and C0), which already
+use the new ``CTRL``.
+
+For a ``CTRL`` write performed in cycle *t*, the table shows the work that sets ``CTRL_BUSY`` and the value of
+each field that the work uses. The fields are sampled in the stages that *Lookup and prediction* and *Table
+disables* give.
+
+======================== =========== ============= ========== ==================== ============
+Work in cycle *t*        Presented   ``CTRL_BUSY`` Disables   ``TRACK_EN``,        ``ALLOC_EN``
+                                                              ``PRED_EN``
+======================== =========== ============= ========== ==================== ============
+Lookup in L0             *t*         Not set       New        New
+Lookup in L1             *t* - 1     Set           Old        New
+Lookup in L2             *t* - 2     Set           Old        New
+Lookup in L3             *t* - 3     Set           Old        Old
+Commit in C0             *t*         Not set       New                             New
+Commit in C1             *t* - 1     Set           Old                             Old
+Commit in C2, trained    *t* - 2     Set           Old                             Old
+Entry in the queue       *t* - 4 or  Set           Old at     Old                  At its
+                         earlier                   lookup                          commit
+======================== =========== ============= ========== ==================== ============
+
+An entry in the queue uses at its commit the disables and ``ALLOC_EN`` of its own C1 cycle, as the commit rows
+show. A write that does not set ``CTRL_BUSY`` therefore leaves no lookup or commit that still uses the old
+value.
+
+After a BIST, ``TRACK_EN`` and ``PRED_EN`` are 0 and the queue is empty, but decode can keep presenting
+lookups. The L1 pin register sees each of them, also while BIST and its initialization are busy, so the
+``CTRL`` writes of the sequence under *Table disables* set ``CTRL_BUSY`` while decode keeps presenting
+lookups. The sequence still works as described there, because the disables change while nothing is tracked.
+Clear ``CTRL_BUSY`` after it.
+
+You clear ``CTRL_BUSY`` by writing ``ERR`` with bit 5 set, at the end of the cycle in which that write is
+performed. A clear can't meet a ``CTRL_BUSY`` event in its own cycle, since the event needs a ``CTRL`` write and
+only one register access is performed in a cycle. A core reset clears ``CTRL_BUSY`` with the other ``ERR`` bits.
+A register-port reset alone leaves it unchanged, because ``ERR`` is in the ``clk`` domain. A ``CTRL`` write in
+flight at that reset may or may not be performed, and when it is performed, it sets ``CTRL_BUSY`` by the rule
+above.
 
 Resets
 ------

@@ -333,6 +333,12 @@ loses its read data, and ``cfg_ack`` for it follows once ack_out returns after t
 drops the request level, so the access is performed at most once, and the ``cfg_clk`` side waits for the
 acknowledge to fall before it takes the next request.
 
+``ERR.CTRL_BUSY`` (release 1.2) is set at the end of a cycle in which a ``CTRL`` write is performed and the core
+is not idle. The core is idle when the L1 pin register ``lkp_valid_q``, ``l2_valid``, ``l3_valid``, the C1 pin
+register ``cmt_valid_q`` and the C2 training register ``c2_base_write`` are all 0 and the queue count that
+``STATUS`` reads is 0. Every term is a register output or the count logic behind registers, so no input pin
+reaches the new flop. The bit is cleared like the other ``ERR`` bits and by *core_reset*.
+
 Peak workload
 -------------
 
@@ -411,3 +417,43 @@ flops. Flops and clock buffers use RVT, logic uses RVT and LVT, and SLVT is kept
 
 In the release run 9 the worst setup path at SS has +5.9 ps, on the writeback compare into the W2 pick, and the L2
 select path +15.5 ps, an estimate through the macros. runs/07_margins.rst gives every path class.
+
+Release 1.2 by a metal-only ECO
+-------------------------------
+
+Release 1.2 adds ``ERR.CTRL_BUSY`` and ``ID`` revision 3 without touching a base layer. Every cell of release
+1.1, its master and its place, fill included, stays as it is, and the logic is built from the spare groups that
+release 1.1 placed. The 1.2 RTL and test changes are ``eco/release12.patch``, which make applies after
+``eco/release11.patch`` to a copy in ``build/release12/``, and the copy is synthesized by the flow's own script
+for ``equiv``. The stages run on release 1.1's final database, which must equal run 10's:
+
+=========== ======================================= ====================================================
+Stage       Script                                  Work
+=========== ======================================= ====================================================
+9_0         ``flow/metal_extract.tcl``              Parasitics of the start, for the taps' slack.
+9_1         ``flow/metal_patch.py``                 Finds the signals by simulation and the spares by
+                                                    place, and moves pins. Compares the patched netlist
+                                                    with the 1.2 synthesis at every flop, macro and clock
+                                                    gate input.
+9_2         ``flow/metal_timing.tcl``               Setup at SS and hold at FF with the new branches
+                                                    estimated, against release 1.1.
+9_3         ``flow/metal_route.py``                 Routes the changed nets with every other wire held.
+10          ``flow/metal_finish.tcl``               Antenna and grid checks, final views and GDS.
+=========== ======================================= ====================================================
+
+The patch taps each signal on a net with at least 30 ps of routed setup slack, a buffered copy where one exists,
+and never in the fan-in of the allocation clock-gate enables. The L3 valid has no copy outside that fan-in, so
+it is tapped at its register, whose worst path has 68.7 ps. Each gate goes to the nearest spare group that still
+has a cell of its kind whose pins have free M2 tracks above them, and the flop for ``CTRL_BUSY`` is the spare
+flop nearest to the read data flops that shares a clock leaf net with a chain flop. It goes right behind that
+chain flop, so the new scan hop stays on one leaf. ``ERR`` bit 5 joins the register value ahead of the read data
+mux, since the mux's own path from the core reset has no slack for further stages, and ``ID`` bit 0 bypasses the
+gate that release 1.1 added. The patch writes the used spare pins to ``9_1_patch_spares.tsv``, which the spare
+table, the chain table and the scan check read, and clears dont_touch on the used gates alone.
+
+The router sees only the changed nets. Every other net loses its cell pins for the session, and its wire inside
+the routing area stands as a special wire, so that the router keeps its spacing rules to it. A net that only
+gained pins keeps its wire, and its new branch is routed from the kept pin nearest to the new ones and appended.
+A net that lost a pin, such as a tie net or the scan net taken over by the new flop, is routed whole. A kept wire
+that its branch can't meet cleanly is routed whole in a second attempt. Everything is put back after routing, and
+M8, M9 and V8 carry no signal.

@@ -35,3 +35,21 @@ margao_vp_eco,setup_slack_ns,0.006018
 margao_vp_eco,synth_cells,46089
 margao_vp_eco,timed_endpoints,35000
 margao_vp_eco,wire_length_um,454718
+margao_vp_metal,bench_flush_latency_cycles,3
+margao_vp_metal,bench_lookups_per_kcycle,1000
+margao_vp_metal,bench_prediction_latency_cycles,4
+margao_vp_metal,bench_updates_per_kcycle,1000
+margao_vp_metal,bench_validations_per_kcycle,2000
+margao_vp_metal,cell_area_um2,8486.29
+margao_vp_metal,core_area_um2,19069.2
+margao_vp_metal,die_area_um2,19683.2
+margao_vp_metal,excepted_endpoints,1152
+margao_vp_metal,exceptions,14
+margao_vp_metal,hold_slack_ns,0.008306
+margao_vp_metal,max_delays_ns,1.25
+margao_vp_metal,period_ns,1.25
+margao_vp_metal,power_mw,36.7191
+margao_vp_metal,setup_slack_ns,0.006021
+margao_vp_metal,synth_cells,45712
+margao_vp_metal,timed_endpoints,35004
+margao_vp_metal,wire_length_um,455347
