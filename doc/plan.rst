@@ -452,8 +452,11 @@ gate that release 1.1 added. The patch writes the used spare pins to ``9_1_patch
 table, the chain table and the scan check read, and clears dont_touch on the used gates alone.
 
 The router sees only the changed nets. Every other net loses its cell pins for the session, and its wire inside
-the routing area stands as a special wire, so that the router keeps its spacing rules to it. A net that only
-gained pins keeps its wire, and its new branch is routed from the kept pin nearest to the new ones and appended.
-A net that lost a pin, such as a tie net or the scan net taken over by the new flop, is routed whole. A kept wire
-that its branch can't meet cleanly is routed whole in a second attempt. Everything is put back after routing, and
-M8, M9 and V8 carry no signal.
+the routing area stands both as special wires of the net and as obstructions, with a copy of each metal shape
+lengthened by 48 nm along its layer, because the router keeps corner spacing only to obstructions and applies no
+end-of-line rule to a held shape's end. A net that only gained pins keeps its wire, and its new branch is routed
+from the kept pin nearest to the new ones and appended. A net that lost a pin, such as a tie net or the scan net
+taken over by the new flop, is routed whole. A kept wire that its branch can't meet cleanly is routed whole in a
+second attempt. Everything is put back after routing, and M8, M9 and V8 carry no signal. There is no repair
+stage: sign-off's timing passes on the routed patch (runs/09_release12.rst), and a miss would have to be closed
+by routing or a spare buffer pair.
