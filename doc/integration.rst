@@ -32,7 +32,9 @@ holds them against the 1.0 database. What changes for integration:
   from one release.
 - ``spares.tsv`` lists the spare groups (section *Spare cells*).
 
-The views of release 1.1 come from run 10, a clean build of commit d17a154 (runs/08_release11.rst). The views of
+The views of release 1.2 come from run 11, a clean build of commit 970fedf (runs/09_release12.rst), whose
+layout equals run 11a's. The 1.2 RTL and test changes are ``eco/release12.patch``, which make
+applies after ``eco/release11.patch`` to a copy in ``build/release12/``. The views of release 1.1 come from run 10, a clean build of commit d17a154 (runs/08_release11.rst). The views of
 release 1.0 come from flow run 9, a clean build of commit 85d5a23 (runs/07_clean_rebuild.rst). Rebuilding 85d5a23
 gives the same databases, netlist and GDS, byte for byte, and so does d17a154: run 10 equalled run 10a. The 1.0
 sources stay in the repository as they were; the 1.1 RTL and test changes are ``eco/release11.patch``, which make
@@ -277,6 +279,9 @@ Known weaknesses
   vias by itself: router obstructions around each grid array and ``flow/scripts/trim_grid_vias.py``, which
   removes grid cuts too close to a cell's own V1. A router or LEF change can break this without warning until
   the deck runs.
+- Release 1.2's routing holds every kept net as special wires and obstructions, with lengthened copies for the
+  end-of-line rule, because the router applies only some of the technology's rules against either alone. A
+  router change can break this, and sign-off's routing and drc checks are what shows it.
 - Timing and power through the SRAM macros are estimates, since the macros have a typical view only.
 - Sign-off's drc runs the deck on sampled windows of 10 um. runs/07_clean_rebuild.rst lists the draws run on the
   release layout and the windows that none of them reached.

@@ -22,6 +22,7 @@ Run   Commit    Stage reached  WNS (ps)  TNS (ps)   Hold     Overflow   DRC    C
 9     85d5a23   route, ECO     +5.9      0          +7.6     0          0      54,509    `clean rebuild`_
 10a   d17a154   1.1 ECO        +6.0      0          +7.6     0          0      54,904    `release 1.1`_
 10    d17a154   1.1 ECO        +6.0      0          +7.6     0          0      54,904    `release 1.1`_
+11a   970fedf   1.2 metal ECO  +6.0      0          +8.3     0          0      54,904    `release 1.2`_
 ===== ========= ============== ========= ========== ======== ========== ====== ========= ================
 
 The cell counts of runs 1 and 2 are synthesized counts, and those of runs 3 and 4 are after placement and after
@@ -33,7 +34,8 @@ sign-off's, and their DRC column counts the deck's markers in sign-off's 44 wind
 with empty build folders: 8a rebuilt run 8's flow and found one flop mirrored differently, 8b the flow with
 mirroring in its own stage (stopped after the flow; its figures are the flow's own), and run 9, the release run
 of 1.0, equals 8b byte for byte. Runs 10a and 10 build release 1.1, the ECO on run 9's database: 10a in the
-working build folder, with run 9's release 1.0 stages, and 10 from a fresh clone.
+working build folder, with run 9's release 1.0 stages, and 10 from a fresh clone. Runs 11a and 11 build release 1.2, the metal-only
+ECO on release 1.1's database: 11a in the working build folder, and 11 from a fresh clone.
 
 .. _placement: 01_placement.rst
 .. _global route: 02_global_route.rst
@@ -42,6 +44,7 @@ working build folder, with run 9's release 1.0 stages, and 10 from a fresh clone
 .. _routed sign-off: 06_routed_signoff.rst
 .. _clean rebuild: 07_clean_rebuild.rst
 .. _release 1.1: 08_release11.rst
+.. _release 1.2: 09_release12.rst
 
 Floorplan-time static drop, with an estimated 50 mW (21 mW in the macros): see `03_floorplan_ir.rst`_.
 
