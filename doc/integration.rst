@@ -33,7 +33,7 @@ holds them against the 1.0 database. What changes for integration:
 - ``spares.tsv`` lists the spare groups (section *Spare cells*).
 
 The views of release 1.2 come from run 11, a clean build of commit 970fedf (runs/09_release12.rst), whose
-layout equals run 11a's. The 1.2 RTL and test changes are ``eco/release12.patch``, which make
+layout equals run 11a's byte for byte. The 1.2 RTL and test changes are ``eco/release12.patch``, which make
 applies after ``eco/release11.patch`` to a copy in ``build/release12/``. The views of release 1.1 come from run 10, a clean build of commit d17a154 (runs/08_release11.rst). The views of
 release 1.0 come from flow run 9, a clean build of commit 85d5a23 (runs/07_clean_rebuild.rst). Rebuilding 85d5a23
 gives the same databases, netlist and GDS, byte for byte, and so does d17a154: run 10 equalled run 10a. The 1.0

@@ -239,5 +239,19 @@ and 1.1, over the macro row.
 Run 11
 ------
 
-Run 11, ``make signoff`` from a fresh clone of 970fedf with an empty build folder, was running when this record
-was written.
+Run 11, ``make signoff`` from a fresh clone of 970fedf with an empty build folder, rebuilt all three releases and
+ended in 9,310 s (2 h 35 min, on a machine shared with the drc draws) with every step passing::
+
+    SIGNOFF PASS margao_vp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS margao_vp_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS margao_vp_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    check_scan: 1 spare flops on a chain as the used list stitches them: spare_3_0_flop0
+    check_scan: PASS 16 chains, 7972 flops, every pattern out after exactly its chain's length
+    signoff: overall PASS
+
+The own checks on release 1.2 (scan shift, four-state reset simulation, floorplan, utilization and SLVT) passed
+like those of releases 1.0 and 1.1. Lock is not applicable in a clone that stands alone. Release 1.1's
+``8_final.odb`` equalled run 10's digest (6503990f...), and release 1.2's ``10_final.odb`` (a774c517...) and
+``10_final.gds`` (5fade44d...) equal run 11a's byte for byte, so run 11a's figures, margins, drc draws, release
+run and hand-off above are run 11's. Its ``frozen`` figures are the same (0 added, removed, resized, moved, 43
+nets rerouted), as are setup +6.0 ps and hold +8.3 ps.

@@ -23,6 +23,7 @@ Run   Commit    Stage reached  WNS (ps)  TNS (ps)   Hold     Overflow   DRC    C
 10a   d17a154   1.1 ECO        +6.0      0          +7.6     0          0      54,904    `release 1.1`_
 10    d17a154   1.1 ECO        +6.0      0          +7.6     0          0      54,904    `release 1.1`_
 11a   970fedf   1.2 metal ECO  +6.0      0          +8.3     0          0      54,904    `release 1.2`_
+11    970fedf   1.2 metal ECO  +6.0      0          +8.3     0          0      54,904    `release 1.2`_
 ===== ========= ============== ========= ========== ======== ========== ====== ========= ================
 
 The cell counts of runs 1 and 2 are synthesized counts, and those of runs 3 and 4 are after placement and after
