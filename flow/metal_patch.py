@@ -657,15 +657,26 @@ def bias_register_port(simulation):
 
 
 
-def register_value(netlist, cells, bit):
-    """Patterns of one bit of the addressed register, read where a forced read makes it the read data's next state"""
+def forced_read(netlist, cells, address=None):
+    """A simulation in which a read is performed, of one address or of the drawn ones
+
+    The read data flops' next state is then the addressed register, which no flop of the register port feeds.
+    """
     forced = Simulation(netlist, cells, seed=31)
     bias_register_port(forced)
     forced.state["u_regs.u_request_sync.stage2_reg"] = MASK
     forced.state["u_regs.ack_level_reg"] = 0
     forced.state["u_reset_sync.stage2_reg"] = MASK
     forced.state["u_cfg_port.hold_we_reg"] = 0
-    return forced.pin("u_regs.read_data[%d]_reg" % bit, "D")
+    if address is not None:
+        for k in range(ADDRESS_BITS):
+            forced.state["u_cfg_port.hold_addr[%d]_reg" % k] = MASK if address >> k & 1 else 0
+    return forced
+
+
+def register_value(netlist, cells, bit):
+    """Patterns of one bit of the addressed register"""
+    return forced_read(netlist, cells).pin("u_regs.read_data[%d]_reg" % bit, "D")
 
 
 def value_point(netlist, simulation, flop, wanted, care=MASK, depth=4):
@@ -699,17 +710,10 @@ def value_point(netlist, simulation, flop, wanted, care=MASK, depth=4):
 def queue_empty(netlist, cells):
     """Patterns in which STATUS reads an empty queue
 
-    A read of STATUS is forced in a second simulation, where each read data flop's next state is the queue count.
-    The count does not depend on the register port's flops, so the patterns hold for the first simulation too.
+    The count does not depend on the register port's flops, so the patterns of a forced read of STATUS hold for
+    the first simulation too.
     """
-    forced = Simulation(netlist, cells, seed=31)
-    bias_register_port(forced)
-    forced.state["u_regs.u_request_sync.stage2_reg"] = MASK
-    forced.state["u_regs.ack_level_reg"] = 0
-    forced.state["u_reset_sync.stage2_reg"] = MASK
-    forced.state["u_cfg_port.hold_we_reg"] = 0
-    for k in range(ADDRESS_BITS):
-        forced.state["u_cfg_port.hold_addr[%d]_reg" % k] = MASK if 7 >> k & 1 else 0
+    forced = forced_read(netlist, cells, address=7)
     count = 0
     for k in range(6):
         count |= forced.pin("u_regs.read_data[%d]_reg" % k, "D")
