@@ -602,7 +602,9 @@ about 12 ps of the 20 ps that the routing stage left at 800 MHz.
 Result
 ^^^^^^
 
-Run 17 built the speed grade from a clean build folder and signed it off (runs/11_speed_closure.rst):
+Run 17 built the speed grade from a clean build folder and signed it off (runs/11_speed_closure.rst). Run 19,
+release 2.0's ``make signoff`` from a fresh clone, rebuilt the same database byte for byte and signed it off again
+with the same figures (runs/12_release20.rst):
 
 ============================ ======================== ==================================================
 Figure                       Aim                      Run 17 at sign-off

@@ -225,4 +225,5 @@ What was not run or not met
   +89.6 ps at SS and +17.1 ps of hold at FF.
 - The clock-path slew is not limited by the SDC, so no own check measures it; sign-off's clocks check read 59 ps.
 - Runs 14 and 15 were stopped in detailed routing, so their routed figures do not exist.
-- ``make signoff`` of all four configurations from a fresh clone has not been run, so there is no release 2.0.
+- ``make signoff`` of all four configurations from a fresh clone was not part of these runs; run 19 (release 2.0,
+  12_release20.rst) ran it later and rebuilt run 17's database byte for byte.

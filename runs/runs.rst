@@ -31,6 +31,8 @@ Run   Commit    Stage reached  WNS (ps)  TNS (ps)   Hold     Overflow   DRC    C
 16    817b24b   1.0 to 1.2     +6.0      0          +8.3     0          0      54,904    `speed closure`_
 17    ed9bb3c   900 route, ECO +9.9      0          +11.0    0          0      55,940    `speed closure`_
 18    ed9bb3c   1.0 to 1.2     +6.0      0          +8.3     0          0      54,904    `speed closure`_
+19    70fa2d7   1.0 to 1.2,    +9.9      0          +11.0    0          0      55,940    `release 2.0`_
+                900
 ===== ========= ============== ========= ========== ======== ========== ====== ========= ================
 
 The cell counts of runs 1 and 2 are synthesized counts, and those of runs 3 and 4 are after placement and after
@@ -51,7 +53,10 @@ slew. Runs 14 and 15 built the speed grade's RTL patch, and run 15 also a rework
 in detailed routing; their figures are the flow's after the clock tree. Run 16 rebuilt the release chain from a
 fresh clone after the shared scripts changed again, with all three digests equal. Run 17 is the speed grade from
 a clean build folder, signed off (SIGNOFF PASS, also with ``--release``); its figures are sign-off's. Run 18
-rebuilt the release chain from a fresh clone of the last flow change, with all three digests equal.
+rebuilt the release chain from a fresh clone of the last flow change, with all three digests equal. Run 19 is
+release 2.0: ``make -j2 signoff`` from a fresh clone of 70fa2d7 built all four configurations and signed each off;
+its release databases and GDS equal runs 9, 10 and 11 and its speed grade equals run 17 byte for byte, so its row
+gives the speed grade's figures (release 1.2's are run 11's: +6.0 ps, +8.3 ps, 54,904 cells).
 
 .. _placement: 01_placement.rst
 .. _global route: 02_global_route.rst
@@ -63,6 +68,7 @@ rebuilt the release chain from a fresh clone of the last flow change, with all t
 .. _release 1.2: 09_release12.rst
 .. _speed baseline: 10_speed_baseline.rst
 .. _speed closure: 11_speed_closure.rst
+.. _release 2.0: 12_release20.rst
 
 Floorplan-time static drop, with an estimated 50 mW (21 mW in the macros): see `03_floorplan_ir.rst`_.
 
