@@ -174,7 +174,7 @@ HANDOFF_PLACE_LOG ?= $(LOGS)/3_place.log
 ECO_REPORT ?= $(REPORTS)/7_1_patch.txt
 HANDOFF_BUMPS ?= signoff/margao_vp.bumps.toml
 HANDOFF_CONSTRAINTS ?= constraints
-HANDOFF_MACRO_POWER ?= the specification's 1.5 mW
+HANDOFF_LIMITS ?= signoff/margao_vp.limits.toml
 SIGNOFF_OUT ?= build/signoff/margao_vp_metal
 
 # Spares that the metal-only ECO uses, empty for an earlier release
@@ -325,7 +325,7 @@ $(HANDOFF)/ir/figures.json: FORCE
 	cp -r $(SIGNOFF_OUT)/ir/. $(HANDOFF)/ir/
 	$(call run_view,ir_summary,python3 scripts/ir_summary.py --signoff $(SIGNOFF_OUT) --database $(HANDOFF_ODB) \
 	  --bumps $(HANDOFF_BUMPS) --summary $(HANDOFF)/ir/summary.rst --picture $(HANDOFF)/ir/drop_map.png \
-	  --macro-power "$(HANDOFF_MACRO_POWER)")
+	  --limits $(HANDOFF_LIMITS))
 	@tail -n 4 $(HANDOFF_LOGS)/ir_summary.log
 	@mv $@.new $@
 
@@ -336,7 +336,7 @@ grade900-handoff:
 	  HANDOFF_PLACE_LOG=$(GRADE900_FLOW)/logs/3_place.log ECO_REPORT= HANDOFF_USED= \
 	  HANDOFF_BUMPS=signoff/margao_vp_900.bumps.toml SIGNOFF_OUT=build/signoff/margao_vp_900 \
 	  HANDOFF_CONSTRAINTS=grade900/constraints SETTINGS=grade900/settings.tcl \
-	  HANDOFF_MACRO_POWER="1.6875 mW, the specification's 1.5 mW scaled to 900 MHz"
+	  HANDOFF_LIMITS=signoff/margao_vp_900.limits.toml
 
 # Full sign-off
 # The flow is rebuilt first. Every check then runs even after a failure, and the table at the end gives each

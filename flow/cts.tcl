@@ -56,26 +56,43 @@ foreach inst [$block getInsts] {
 puts "flow: [llength $leaves] leaf buffers on the register trees"
 
 # Find the M5 strap pairs that run up into the macros' channels, and the rows
-# A pair is a VSS strap with its VDD strap 0.072 um to the east, and its centre lies between them.
+# A pair is a VSS strap with the nearest VDD strap to its east, and its centre lies midway between them. Only the
+# macros' x edges bound a channel.
 set strap_pairs {}
 set rows {}
 set strap_rows {}
 if {[info exists macro_clock_buffer_on_straps] && $macro_clock_buffer_on_straps} {
-  set macro_boxes {}
+  set macro_edges {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend macro_edges [list [$box xMin] [$box xMax]]
     }
   }
   set top [expr {[[$block getCoreArea] yMax] - round(1.0 * $dbu)}]
-  foreach swire [[$block findNet VSS] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box yMax] > $top &&
-          [$box yMax] - [$box yMin] > round(100.0 * $dbu)} {
-        lappend strap_pairs [expr {[$box xMin] + round(($m5_width + 0.072 / 2) * $dbu)}]
+  set channel_straps {}
+  foreach name {VSS VDD} {
+    dict set channel_straps $name {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box yMax] > $top &&
+            [$box yMax] - [$box yMin] > round(100.0 * $dbu)} {
+          dict lappend channel_straps $name [list [$box xMin] [$box xMax]]
+        }
       }
     }
+  }
+  foreach vss [dict get $channel_straps VSS] {
+    set east ""
+    foreach vdd [dict get $channel_straps VDD] {
+      if {[lindex $vdd 0] >= [lindex $vss 1] && ($east eq "" || [lindex $vdd 0] < $east)} {
+        set east [lindex $vdd 0]
+      }
+    }
+    if {$east eq ""} {
+      error "flow: no VDD strap on M5 east of the VSS strap at [lindex $vss 0]"
+    }
+    lappend strap_pairs [expr {([lindex $vss 1] + $east) / 2}]
   }
   foreach row [$block getRows] {
     lappend rows [list [lindex [$row getOrigin] 1] [$row getOrient]]
@@ -128,8 +145,8 @@ dict for {macro pins} $macro_clocks {
     set edge [expr {[$macro getOrient] eq "MY" ? [[$macro getBBox] xMax] : [[$macro getBBox] xMin]}]
     set side [expr {[$macro getOrient] eq "MY" ? 1 : -1}]
     set channel_width -1
-    foreach other $macro_boxes {
-      set gap [expr {$side > 0 ? [lindex $other 0] - $edge : $edge - [lindex $other 2]}]
+    foreach other $macro_edges {
+      set gap [expr {$side > 0 ? [lindex $other 0] - $edge : $edge - [lindex $other 1]}]
       if {$gap > 0 && ($channel_width < 0 || $gap < $channel_width)} {
         set channel_width $gap
       }

@@ -53,11 +53,8 @@ if {$::env(VIEW) eq "layout"} {
   read_spef $::env(SPEF)
   report_parasitic_annotation
   set ::clock_tree_built 1
-  set constraints constraints
-  if {[info exists ::env(CONSTRAINTS)]} {
-    set constraints $::env(CONSTRAINTS)
-  }
-  read_sdc $constraints/views.sdc
+  # make names the constraints folder (HANDOFF_CONSTRAINTS in checks.mk); a session without it stops here
+  read_sdc $::env(CONSTRAINTS)/views.sdc
 
   # Release scan_en from its functional tie-off
   # Held at 0, scan_en gets no arc in the model, so a core-level timer would leave the pin unconstrained. Released,

@@ -2,11 +2,8 @@
 source flow/common.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set constraints constraints
-if {[info exists ::env(CONSTRAINTS)]} {
-  set constraints $::env(CONSTRAINTS)
-}
-set source_sdc $constraints/$mode.sdc
+# make names the constraints folder (HANDOFF_CONSTRAINTS in checks.mk); a session without it stops here
+set source_sdc $::env(CONSTRAINTS)/$mode.sdc
 set output $::env(OUT)
 
 # Read the Liberty and the final layout

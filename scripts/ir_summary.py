@@ -51,6 +51,24 @@ def say(message):
 
 
 # Inputs
+def read_macro_power(path):
+    """The power that each macro counts, in words, from the limits' power.macro_mw"""
+    try:
+        limits = tomllib.loads(Path(path).read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Failure(f"{path}: {error}")
+    table = limits.get("power", {}).get("macro_mw")
+    if not isinstance(table, dict) or not table:
+        raise Failure(f"{path} has no power.macro_mw table")
+    for name, value in table.items():
+        if isinstance(value, bool) or not isinstance(value, (int, float)) or value <= 0:
+            raise Failure(f"{path}: power.macro_mw.{name} is {value!r}, not a power in mW")
+    values = sorted(set(table.values()))
+    if len(values) == 1:
+        return f"{values[0]:g} mW"
+    return ", ".join(f"{name} {value:g} mW" for name, value in sorted(table.items()))
+
+
 def read_report(path, database):
     report = json.loads(Path(path).read_text())
     digest = hashlib.sha256(Path(database).read_bytes()).hexdigest()
@@ -263,11 +281,12 @@ def main():
     parser.add_argument("--bumps", required=True, type=Path, help="bump feed points that the sign-off run read")
     parser.add_argument("--summary", required=True, type=Path)
     parser.add_argument("--picture", required=True, type=Path)
-    parser.add_argument("--macro-power", default="the specification's 1.5 mW",
-                        help="the power that each macro counts, in words")
+    parser.add_argument("--limits", required=True, type=Path,
+                        help="limits file of the sign-off configuration, whose power.macro_mw each macro counts")
     args = parser.parse_args()
 
     try:
+        macro_power = read_macro_power(args.limits)
         report, digest = read_report(args.signoff / "report.json", args.database)
         figures = report["figures"]
         width, height = figures["die_width_um"], figures["die_height_um"]
@@ -345,7 +364,8 @@ def main():
             "--------------------------",
             "",
             f"The power comes from sign-off's power check ({workload}). Each SRAM macro counts "
-            f"{args.macro_power}, and the macro figure also holds the switching of the nets that they drive.",
+            f"{macro_power} ({args.limits}, power.macro_mw), and the macro figure also holds the switching of "
+            "the nets that they drive.",
             "",
         ]
         rows = [("Clock network", f"{figure('clock_power_mw'):.2f}"),
