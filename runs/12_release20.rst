@@ -111,6 +111,32 @@ times in logs, and one file: in ``margao_vp_SS.lib`` the arcs of ``scan_en`` sta
 Liberty writer's arc order on a pin with arcs to both clocks is therefore not repeatable from one session to the
 next; the FF model was equal byte for byte.
 
+Run 20: review findings mended
+------------------------------
+
+Commit 73ebc5b, after the release, mended three findings of a read of the speed grade's script changes:
+``flow/cts.tcl`` keeps only the macros' x edges and takes each M5 strap pair's centre midway between a VSS strap
+and the nearest VDD strap east of it, as found in the database, in place of a 0.072 um literal; ``flow/views.tcl``
+and ``scripts/handoff_sdc.tcl`` take the constraints folder from make alone (``HANDOFF_CONSTRAINTS``);
+``scripts/ir_summary.py`` reads each macro's power from the limits' ``power.macro_mw`` (``--limits``). Given a
+limits file without that table, or no file, ir_summary.py stopped with ``FAIL`` before reading anything else.
+
+Run 20 pulled 73ebc5b into run 19's clone and ran ``make -j2 finish release11 release12 grade900-finish`` (415 s).
+Make redid only the two clock-tree stages, whose script had changed; both gave databases equal to run 19's byte
+for byte (release 1.0 e41cce20..., speed grade 1796238a...), so no later stage ran, and make's digest checks of
+release 1.2 passed. ``make grade900-handoff`` and ``make handoff`` of release 1.2 then ran in the same clone:
+
+- speed grade: every file equal to run 19's hand-off but the SPEF date, the scan log's compiled bench, and
+  ``ir/summary.rst``, whose macro sentence now reads "Each SRAM macro counts 1.6875 mW
+  (signoff/margao_vp_900.limits.toml, power.macro_mw)". Its SS model equals run 17's byte for byte, and run 19's
+  in content, with ``scan_en``'s arcs in the other order;
+- release 1.2: every file equal to the working build's hand-off (regenerated after run 18) but dates, run times,
+  paths, the same ``summary.rst`` sentence (1.5 mW, signoff/margao_vp.limits.toml), and the SS model, again equal
+  in content with ``scan_en``'s arcs in another order; read back with sign-off's slacks (``func`` SS +6.0 ps,
+  ``func`` FF hold +8.3 ps).
+
+So the order of ``scan_en``'s arcs in the SS model varies between sessions for both configurations.
+
 Figures
 -------
 

@@ -33,6 +33,8 @@ Run   Commit    Stage reached  WNS (ps)  TNS (ps)   Hold     Overflow   DRC    C
 18    ed9bb3c   1.0 to 1.2     +6.0      0          +8.3     0          0      54,904    `speed closure`_
 19    70fa2d7   1.0 to 1.2,    +9.9      0          +11.0    0          0      55,940    `release 2.0`_
                 900
+20    73ebc5b   1.0, 900 clock -          -          -        -          -      -         `release 2.0`_
+                tree
 ===== ========= ============== ========= ========== ======== ========== ====== ========= ================
 
 The cell counts of runs 1 and 2 are synthesized counts, and those of runs 3 and 4 are after placement and after
@@ -56,7 +58,9 @@ a clean build folder, signed off (SIGNOFF PASS, also with ``--release``); its fi
 rebuilt the release chain from a fresh clone of the last flow change, with all three digests equal. Run 19 is
 release 2.0: ``make -j2 signoff`` from a fresh clone of 70fa2d7 built all four configurations and signed each off;
 its release databases and GDS equal runs 9, 10 and 11 and its speed grade equals run 17 byte for byte, so its row
-gives the speed grade's figures (release 1.2's are run 11's: +6.0 ps, +8.3 ps, 54,904 cells).
+gives the speed grade's figures (release 1.2's are run 11's: +6.0 ps, +8.3 ps, 54,904 cells). Run 20 rebuilt, in
+run 19's clone, the two clock-tree stages whose script a later commit changed; both databases equalled run 19's
+byte for byte, so no later stage ran and the figures stand.
 
 .. _placement: 01_placement.rst
 .. _global route: 02_global_route.rst
