@@ -7,8 +7,9 @@ of the 16 cores. This page lists what you need to place it, connect it and time 
 Releases
 --------
 
-Release 2.0 is the 900 MHz speed grade, ``margao_vp_900``. It has release 1.2's function at a core clock of 1.111 ns in the same
-footprint. It is a new implementation, not an ECO, and drops into the place of the 800 MHz block. It keeps:
+Release 2.0 is the 900 MHz speed grade, ``margao_vp_900``. It has release 1.2's function at a core clock of
+1.111 ns in the same footprint. It is a new implementation, not an ECO, and drops into the place of the 800 MHz
+block. It keeps:
 
 - The outline (171.936 x 114.480 um), the 401 ports with the same pin shapes on the same tracks, the pin order
   (``margao_vp.pins`` is the same file) and the bump array. Sign-off's ``frozen`` check holds ports, pins, pin

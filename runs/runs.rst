@@ -60,7 +60,8 @@ release 2.0: ``make -j2 signoff`` from a fresh clone of 70fa2d7 built all four c
 its release databases and GDS equal runs 9, 10 and 11 and its speed grade equals run 17 byte for byte, so its row
 gives the speed grade's figures (release 1.2's are run 11's: +6.0 ps, +8.3 ps, 54,904 cells). Run 20 rebuilt, in
 run 19's clone, the two clock-tree stages whose script a later commit changed; both databases equalled run 19's
-byte for byte, so no later stage ran and the figures stand.
+byte for byte, so no later stage ran and the figures stand. The cell column of runs 17 and 19 is the flow's count of
+LEF class CORE cells; sign-off's placed count, 55,997, also holds 29 TIEHIx1 and 28 TIELOx1 cells.
 
 .. _placement: 01_placement.rst
 .. _global route: 02_global_route.rst
