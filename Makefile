@@ -13,11 +13,13 @@ STAMP := python3 flow/scripts/stamp.py
 OPENROAD := openroad -exit -no_init
 
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-VQ_DEPTH ?= $(shell sed -n 's/^set vq_depth //p' flow/settings.tcl)
 
 # Settings and constraints as the design description names them
-# A speed grade's settings source the 800 MHz ones and give some values again.
+# A speed grade's or derivative's settings source the 800 MHz ones and give some values again.
 export SETTINGS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["flow"]["config"])')
+
+# The queue depth is the vq_depth of those settings, or of the 800 MHz ones when they do not give it again
+VQ_DEPTH ?= $(firstword $(shell sed -n 's/^set vq_depth //p' $(SETTINGS) flow/settings.tcl))
 SDC := $(shell python3 -c 'import json; print(json.load(open("design.json"))["flow"]["sdc"][0])')
 SDC_FILES := $(SDC) $(dir $(SDC))func.sdc
 SETTINGS_FILES := $(sort flow/settings.tcl $(SETTINGS))
@@ -70,11 +72,19 @@ GRADE900_SRC := $(GRADE900)/src
 GRADE900_FLOW := $(GRADE900_SRC)/build/flow
 GRADE900_STAGES := synth floorplan scan place cts route eco finish
 
+# The derivative with a 24-entry validation queue is a new implementation of release 1.2's RTL at that depth, built
+# in a copy of its own
+Q24 := build/q24
+Q24_SRC := $(Q24)/src
+Q24_FLOW := $(Q24_SRC)/build/flow
+Q24_STAGES := synth floorplan scan place cts route eco finish
+Q24_PATCHES := eco/release11.patch eco/release12.patch $(wildcard q24/rtl.patch)
 
-.PHONY: all synth floorplan scan place cts route eco finish release11-sources release11-synth patch eco-place \
+
+.PHONY: all depth-check synth floorplan scan place cts route eco finish release11-sources release11-synth patch eco-place \
   spares eco-route repair release11 release12-sources release12-synth metal-patch metal-timing metal-route release12 \
-  grade900-sources grade900 $(addprefix grade900-,$(GRADE900_STAGES)) FORCE
-all: finish release11 release12 grade900
+  grade900-sources grade900 $(addprefix grade900-,$(GRADE900_STAGES)) q24-sources q24 $(addprefix q24-,$(Q24_STAGES)) FORCE
+all: finish release11 release12 grade900 q24
 
 synth: $(SYNTH_V)
 floorplan: $(FLOORPLAN_ODB)
@@ -143,11 +153,18 @@ $(SYNTH_V): $(STAMPS)/synth | $(LIBERTY)
 	python3 flow/scripts/unit_cells.py $(FLOW)/1_synth.json $(REPORTS)/1_synth_units.txt \
 	  --liberty "$(FLOW)/lib/*_SS_*.lib" "$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_*.lib"
 
+# The netlist's queue depth against the RTL's and the settings'; DEPTH_NETLIST may name another netlist
+DEPTH_NETLIST ?= $(SYNTH_V)
+depth-check:
+	python3 flow/scripts/check_depth.py --netlist $(DEPTH_NETLIST) --settings-depth $(VQ_DEPTH)
+
 # Floorplan, pins, taps and power grid
 $(STAMPS)/floorplan: $(SYNTH_V) FORCE
 	@$(STAMP) $@ $(SYNTH_V) flow/floorplan.tcl flow/pdn.tcl flow/margao_vp.pins flow/scripts/bumps.py $(COMMON) $(SDC_FILES)
 
+# The netlist's queue depth must be the RTL's and the settings' before the floorplan is laid.
 $(FLOORPLAN_ODB): $(STAMPS)/floorplan
+	python3 flow/scripts/check_depth.py --netlist $(SYNTH_V) --settings-depth $(VQ_DEPTH)
 	$(call run_stage,2_floorplan,NETLIST=$(SYNTH_V) SDC=$(SDC) ODB=$@ $(OPENROAD) flow/floorplan.tcl)
 
 # Scan flop swap
@@ -226,12 +243,14 @@ endif
 
 # Copy the tracked files to $(1)/src with the patches $(2) applied and the bench vectors regenerated
 # The copy is refreshed by content, so that its own stamps see only real changes. A speed grade's keys of the
-# design description, $(3), go into the copy's design.json before the vectors are made at its periods.
+# design description, $(3), go into the copy's design.json before the vectors are made at its periods. With $(4)
+# set, the copy's top takes the default VQ_DEPTH of the settings that its design description names.
 define copy_sources
 	@rm -rf $(1)/new && mkdir -p $(1)/new $(1)/src
 	@git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(1)/new
 	@for patch in $(2); do patch --quiet -p1 -d $(1)/new < $$patch || exit 1; done
 	$(if $(3),@python3 scripts/design_copy.py merge $(1)/new $(3))
+	$(if $(4),@python3 scripts/design_copy.py depth $(1)/new)
 	@cd $(1)/new && python3 tests/gen/make_cases.py > /dev/null
 	@rsync -rc --delete --exclude /build $(1)/new/ $(1)/src/
 	@rm -rf $(1)/new
@@ -334,6 +353,31 @@ $(addprefix grade900-,$(GRADE900_STAGES)): grade900-%: grade900-sources
 	fi
 
 grade900: grade900-place
+
+# Derivative with a 24-entry validation queue: release 1.2's sources with the settings and constraints of q24/, in
+# a copy of its own with its own build folder. Its design description is release 1.2's with the keys of
+# q24/design_changes.json and the copy's vectors, which the generators make at the copy's depth. The copy's top
+# takes its default VQ_DEPTH from q24/settings.tcl. RTL changes, if any, are q24/rtl.patch, which may touch rtl/
+# alone.
+
+q24-sources: release12-sources
+	@if [ -f q24/rtl.patch ] && grep '^+++ ' q24/rtl.patch | grep -v '^+++ b/rtl/[^/]*$$'; then \
+	  echo "flow: q24/rtl.patch changes files outside rtl/"; exit 1; \
+	fi
+	$(call copy_sources,$(Q24),$(Q24_PATCHES),q24/design_changes.json,depth)
+	@python3 scripts/design_copy.py describe $(Q24_SRC) $(Q24)/design.json --changes q24/design_changes.json \
+	  --base $(RELEASE12)/design.json
+	@echo "flow: derivative sources in $(Q24_SRC)"
+
+# Each stage runs in the copy. The bump feed points that its floorplan writes must equal the committed ones.
+$(addprefix q24-,$(Q24_STAGES)): q24-%: q24-sources
+	@$(MAKE) --no-print-directory -C $(Q24_SRC) $*
+	@if [ -f $(Q24_FLOW)/ir/margao_vp_q24.bumps.toml ] && \
+	  ! cmp -s $(Q24_FLOW)/ir/margao_vp_q24.bumps.toml signoff/margao_vp_q24.bumps.toml; then \
+	  echo "flow: $(Q24_FLOW)/ir/margao_vp_q24.bumps.toml differs from signoff/margao_vp_q24.bumps.toml"; exit 1; \
+	fi
+
+q24: q24-finish
 
 # Metal-only patch of release 1.1's final database, which must equal run 10's
 # The start's parasitics are extracted first, in a session of their own, since extraction rewrites wires in memory.

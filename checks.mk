@@ -9,7 +9,8 @@ MACRO_LIBS = build/views/fakeregfile_128x64.lib build/views/fakeregfile_64x64.li
 
 .PHONY: views signoff-quick early check-floorplan check-utilization checks grade900-checks grade900-baseline grade900-routed \
   grade900-closure grade900-drop-check grade900-hazards grade900-handoff check-depth check-march \
-  check-march-variants check-march-netlist ci handoff signoff margins drc-windows picture
+  check-march-variants check-march-netlist ci handoff signoff margins drc-windows picture q24-depth-check q24-checks \
+  q24-power q24-drop-check q24-closure q24-handoff
 
 # Run-time macro Liberty
 views: $(MACRO_LIBS)
@@ -21,11 +22,13 @@ $(MACRO_LIBS) &: scripts/strip_macro_liberty.py
 ECO_CONFIG ?= signoff/margao_vp_eco.toml
 METAL_CONFIG ?= signoff/margao_vp_metal.toml
 GRADE900_CONFIG ?= signoff/margao_vp_900.toml
-signoff-quick: $(MACRO_LIBS) release11-sources release12-sources grade900-sources
+Q24_CONFIG ?= signoff/margao_vp_q24.toml
+signoff-quick: $(MACRO_LIBS) release11-sources release12-sources grade900-sources q24-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick_eco
 	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick_metal
 	signoff run $(GRADE900_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick_900
+	signoff run $(Q24_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick_q24
 
 # Constraints and taps on the placed database
 early: $(PLACED_ODB) $(MACRO_LIBS)
@@ -162,8 +165,84 @@ check-march-variants:
 check-march-netlist:
 	python3 tests/bist/march_netlist.py --work build/bist/netlist
 
+# The derivative's depth check: its netlist against its RTL and settings, then release 1.2's 32-deep netlist against
+# the same, which must fail
+q24-depth-check: q24-synth release12-synth
+	@$(MAKE) --no-print-directory -C $(Q24_SRC) depth-check
+	@if $(MAKE) --no-print-directory -C $(Q24_SRC) depth-check DEPTH_NETLIST=$(abspath $(RELEASE12_SYNTH)); then \
+	  echo "check_depth: FAIL, the check passed release 1.2's 32-deep netlist against the derivative"; exit 1; \
+	fi
+	@echo "check_depth: stopped release 1.2's 32-deep netlist against the derivative, as it must"
+
+# The derivative's constraints, taps, floorplan and utilization on its placed database
+# Its utilization is its own netlist on its fixed outline, held to the 800 MHz band.
+Q24_PLACED ?= $(Q24_FLOW)/3_5_place.odb
+q24-checks: q24-place $(MACRO_LIBS)
+	signoff run $(Q24_CONFIG) --early $(Q24_PLACED) --out build/signoff/early_q24
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --floorplan $(Q24_FLOW)/2_floorplan.odb \
+	  --placed $(Q24_PLACED) --settings q24/settings.tcl
+	$(OPENROAD_PYTHON) scripts/check_utilization_slvt.py --floorplan $(Q24_FLOW)/2_floorplan.odb \
+	  --design $(Q24_PLACED) --settings q24/settings.tcl
+
+# Instance powers of a database of the derivative before routing, Q24_POWER_ODB, for the calibrated drop analysis
+# Sign-off's power check needs a routed database and stops at extraction on this one, after it has simulated the
+# workload on the database's netlist. That activity is taken, and scripts/placed_power.tcl times the database at
+# the typical corner on wires estimated from the placement.
+Q24_POWER_ODB ?= $(Q24_FLOW)/4_cts.odb
+Q24_POWER_OUT ?= build/signoff/power_q24
+Q24_POWER ?= build/power_q24
+q24-power: $(MACRO_LIBS)
+	signoff run $(Q24_CONFIG) --only power -D odb=$(Q24_POWER_ODB) --out $(Q24_POWER_OUT); test $$? -le 1
+	@test -s $(Q24_POWER_OUT)/activity/activity.tcl || \
+	  { echo "q24-power: the sign-off run left no simulated activity"; exit 1; }
+	@mkdir -p $(Q24_POWER)
+	SETTINGS=q24/settings.tcl SDC=q24/constraints/flow.sdc ODB=$(Q24_POWER_ODB) MACRO_LIBS="$(MACRO_LIBS)" \
+	  ACTIVITY=$(Q24_POWER_OUT)/activity/activity.tcl OUT=$(Q24_POWER)/instances.tsv \
+	  openroad -exit -no_init -no_splash scripts/placed_power.tcl > $(Q24_POWER)/placed_power.log 2>&1 || \
+	  { tail -n 20 $(Q24_POWER)/placed_power.log; exit 1; }
+	@grep "^placed_power: " $(Q24_POWER)/placed_power.log
+
+# The floorplan's drop analysis of the derivative on a placement, Q24_DROP_ODB, with the instance powers of
+# Q24_DROP_POWER (of make q24-power, or of a sign-off run on the same placement), at sign-off's 0.7 V, against the
+# aim of 2.3% a rail, with the worst node.
+# It runs in a scratch copy of the derivative's sources, since the floorplan stage writes its build folder. With
+# Q24_DROP_SIGNOFF set to a full sign-off run of the same placement, its ir figures stand beside.
+Q24_DROP ?= build/dropcheck_q24
+Q24_DROP_ODB ?= $(Q24_POWER_ODB)
+Q24_DROP_POWER ?= $(Q24_POWER)/instances.tsv
+Q24_DROP_SIGNOFF ?=
+q24-drop-check: $(MACRO_LIBS)
+	@rm -rf $(Q24_DROP) && mkdir -p $(Q24_DROP)/build/flow/reports
+	cp -r $(Q24_SRC)/flow $(Q24_SRC)/q24 $(Q24_DROP)/
+	ln -s $(abspath $(Q24_FLOW)/lib) $(Q24_DROP)/build/flow/lib
+	printf 'source q24/settings.tcl\nset drop_reference_odb %s\nset drop_reference_power %s\nset drop_voltage 0.7\n' \
+	  $(abspath $(Q24_DROP_ODB)) $(abspath $(Q24_DROP_POWER)) > $(Q24_DROP)/settings.tcl
+	cd $(Q24_DROP) && SETTINGS=settings.tcl NETLIST=$(abspath $(Q24_FLOW)/1_synth.v) \
+	  SDC=q24/constraints/flow.sdc ODB=build/flow/2_floorplan.odb openroad -exit -no_init flow/floorplan.tcl \
+	  > floorplan.log 2>&1 || { tail -n 20 floorplan.log; exit 1; }
+	python3 scripts/drop_worst.py $(Q24_DROP)/build/flow/reports/2_floorplan_ir.txt $(Q24_DROP)/build/flow/ir \
+	  --aim 2.3
+	$(if $(Q24_DROP_SIGNOFF),python3 scripts/drop_compare.py $(Q24_DROP)/build/flow/reports/2_floorplan_ir.txt \
+	  $(Q24_DROP_SIGNOFF)/report.json)
+
+# Records of the derivative: margins by path class from its last full sign-off run beside release 1.2's, a global
+# route of its clock-tree database with the congestion map, and the layout picture
+Q24_CLOSURE ?= build/closure_q24
+Q24_BESIDE ?= build/signoff/margao_vp_metal
+Q24_RUN ?= the derivative at sign-off
+q24-closure: $(MACRO_LIBS)
+	@mkdir -p $(Q24_CLOSURE)
+	python3 scripts/path_margins.py --signoff-out build/signoff/margao_vp_q24 --work $(Q24_CLOSURE)/margins \
+	  --rst $(Q24_CLOSURE)/margins.rst --title "$(Q24_RUN)" --beside $(Q24_BESIDE) --beside-title "release 1.2" \
+	  --beside-work $(Q24_CLOSURE)/margins_release12
+	SETTINGS=q24/settings.tcl ODB=$(Q24_FLOW)/4_cts.odb SDC=q24/constraints/func.sdc \
+	  OUT=$(Q24_CLOSURE)/grt openroad -exit -no_init -no_splash scripts/global_route_trial.tcl > $(Q24_CLOSURE)/grt.log
+	python3 scripts/congestion_map.py $(Q24_CLOSURE)/grt --picture $(Q24_CLOSURE)/grt/congestion.png
+	ODB=$(Q24_FLOW)/6_final.odb OUT=$(Q24_CLOSURE)/margao_vp_q24_routed.jpg openroad -exit -no_init -no_splash \
+	  scripts/layout_picture.tcl
+
 # Continuous integration
-ci: signoff-quick early checks check-depth check-march grade900-hazards
+ci: signoff-quick early checks check-depth check-march grade900-hazards q24-depth-check
 
 # Hand-off views
 HANDOFF ?= build/handoff
@@ -338,6 +417,15 @@ grade900-handoff:
 	  HANDOFF_CONSTRAINTS=grade900/constraints SETTINGS=grade900/settings.tcl \
 	  HANDOFF_LIMITS=signoff/margao_vp_900.limits.toml
 
+# Hand-off of the derivative, from its final database and its last full sign-off run
+q24-handoff:
+	$(MAKE) handoff HANDOFF=build/handoff_q24 HANDOFF_ODB=$(Q24_FLOW)/6_final.odb \
+	  HANDOFF_GDS=$(Q24_FLOW)/6_final.gds HANDOFF_LOGS=build/handoff_q24/logs \
+	  HANDOFF_PLACE_LOG=$(Q24_FLOW)/logs/3_place.log ECO_REPORT= HANDOFF_USED= \
+	  HANDOFF_BUMPS=signoff/margao_vp_q24.bumps.toml SIGNOFF_OUT=build/signoff/margao_vp_q24 \
+	  HANDOFF_CONSTRAINTS=q24/constraints SETTINGS=q24/settings.tcl \
+	  HANDOFF_LIMITS=signoff/margao_vp_q24.limits.toml
+
 # Full sign-off
 # The flow is rebuilt first. Every check then runs even after a failure, and the table at the end gives each
 # result. A failing own script with a row of its name in signoff/pending counts as open, as signoff treats its own.
@@ -346,7 +434,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := signoff check_scan check_xprop check_floorplan check_utilization_slvt signoff_eco check_scan_eco \
   check_xprop_eco check_floorplan_eco check_utilization_slvt_eco signoff_metal check_scan_metal check_xprop_metal \
   check_floorplan_metal check_utilization_slvt_metal signoff_900 check_scan_900 check_xprop_900 check_floorplan_900 \
-  check_utilization_slvt_900
+  check_utilization_slvt_900 signoff_q24 check_scan_q24 check_xprop_q24 check_floorplan_q24 check_utilization_slvt_q24
 
 # Run one sign-off step with its log, and note its result
 define signoff_step
@@ -357,9 +445,10 @@ define signoff_step
 	echo "signoff: $(1) $$result"
 endef
 
-# Release 1.0, release 1.1 as the ECO on it, release 1.2 as the metal-only ECO on release 1.1, and the speed grade
+# Release 1.0, release 1.1 as the ECO on it, release 1.2 as the metal-only ECO on release 1.1, the speed grade and
+# the derivative
 signoff: $(MACRO_LIBS)
-	$(MAKE) finish release11 release12 grade900-finish
+	$(MAKE) finish release11 release12 grade900-finish q24-finish
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	$(call signoff_step,signoff,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS))
 	$(call signoff_step,check_scan,python3 scripts/check_scan.py $(FLOW)/6_final.v --flow-log $(LOGS)/3_place.log \
@@ -398,6 +487,15 @@ signoff: $(MACRO_LIBS)
 	  --floorplan $(GRADE900_FLOW)/2_floorplan.odb --placed $(GRADE900_FLOW)/6_final.odb --settings grade900/settings.tcl)
 	$(call signoff_step,check_utilization_slvt_900,$(OPENROAD_PYTHON) scripts/check_utilization_slvt.py \
 	  --floorplan $(GRADE900_FLOW)/2_floorplan.odb --design $(GRADE900_FLOW)/6_final.odb --settings grade900/settings.tcl)
+	$(call signoff_step,signoff_q24,signoff run $(Q24_CONFIG) $(SIGNOFF_ARGS))
+	$(call signoff_step,check_scan_q24,python3 scripts/check_scan.py $(Q24_FLOW)/6_final.v \
+	  --flow-log $(Q24_FLOW)/logs/3_place.log --work $(SIGNOFF_LOGS)/scan_q24)
+	$(call signoff_step,check_xprop_q24,python3 scripts/check_xprop.py --netlist $(Q24_FLOW)/6_final.v \
+	  --work $(SIGNOFF_LOGS)/xprop_q24)
+	$(call signoff_step,check_floorplan_q24,$(OPENROAD_PYTHON) scripts/check_floorplan.py \
+	  --floorplan $(Q24_FLOW)/2_floorplan.odb --placed $(Q24_FLOW)/6_final.odb --settings q24/settings.tcl)
+	$(call signoff_step,check_utilization_slvt_q24,$(OPENROAD_PYTHON) scripts/check_utilization_slvt.py \
+	  --floorplan $(Q24_FLOW)/2_floorplan.odb --design $(Q24_FLOW)/6_final.odb --settings q24/settings.tcl)
 	$(signoff_summary)
 
 # Print the results, and fail on any step that failed
@@ -406,7 +504,8 @@ define signoff_summary
 	@echo; printf "%-24s %-8s %s\n" step result seconds; overall=PASS; \
 	for step in $(SIGNOFF_STEPS); do \
 	  read -r result seconds <<< "$$(sed -n "s/^$$step //p" $(SIGNOFF_LOGS)/results.txt)"; \
-	  if [ $$step = signoff ] || [ $$step = signoff_eco ] || [ $$step = signoff_metal ] || [ $$step = signoff_900 ]; then \
+	  if [ $$step = signoff ] || [ $$step = signoff_eco ] || [ $$step = signoff_metal ] || [ $$step = signoff_900 ] || \
+	    [ $$step = signoff_q24 ]; then \
 	    verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(SIGNOFF_LOGS)/$$step.log | tail -n 1); \
 	    if [ "$$result" = PASS ]; then result=$${verdict:-FAIL}; elif [ "$$verdict" = ERROR ]; then result=ERROR; fi; \
 	  elif [ "$$result" = FAIL ] && grep -qs "^$$step[[:space:]]" signoff/pending; then \

@@ -451,3 +451,27 @@ Scan
 16 chains: chains 0 to 14 hold the ``clk`` flops and chain 15 the ``cfg_clk`` flops, from ``scan_in[i]`` to
 ``scan_out[i]``. The scan flops have an inverting output, so each chain inverts the data it shifts an odd or
 even number of times as the chain listing states. ``scan_en`` also enables every clock gate.
+
+The 24-entry derivative
+-----------------------
+
+Release 3.0, ``margao_vp_q24``, is release 1.2's RTL at ``VQ_DEPTH`` = 24: its copy of the sources sets the top's
+parameter default to the ``vq_depth`` of ``q24/settings.tcl``. Everything above holds with ``VQ_DEPTH`` = 24 in
+place of 32. The ports and their widths are the same (every queue ID stays 5 bits), ``ID`` reads 0x4D560003, and
+``VQ_DEPTH`` (0x0C) reads 24. What follows is read from ``rtl/vp_vq.sv`` at that depth and is what the locked
+bench's random runs, which send queue IDs of 24 to 31, check against the reference model.
+
+- Queue IDs run from 0 to 23 and wrap from 23 to 0. ``pred_qid`` and ``vfl_qid`` never carry 24 to 31.
+- A lookup is tracked only while the queue holds fewer than 23 entries, so at most 23 predictions are in flight
+  (31 at depth 32). ``STATUS``\ [5:0] never exceeds 23.
+- A result on ``wb0`` or ``wb1`` whose queue ID is 24 to 31 names no entry. It is never in flight, so W1 drops it
+  silently, as a result for an entry that is not in flight: no entry is written or compared, no value flush
+  follows, and neither ``ERR.WB_DONE`` nor ``ERR.WB_SAME`` is set, also when both ports carry the same such ID in
+  one cycle. A result on the other port in the same cycle is handled as if it were alone.
+- A branch flush whose ``bfl_qid`` is 24 to 31 lies beyond the tail and is ignored as such a flush is at depth
+  32: the tail, the entries and the history count stand, and it never covers a value flush. As for every branch
+  flush, ``bfl_valid`` still discards the work under way of the table under *Flushes*: lookups presented in
+  cycles *b* - 3 to *b* are not tracked and the outcome bits presented in cycle *b* are discarded.
+
+The core must never send a queue ID of 24 to 31 (see the integration notes): the block answers as above, so a
+result sent with one is lost and a branch flush sent with one repairs neither the queue nor the history.

@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 # Detailed routing is most of the flow's time: it runs on eight threads, a fixed count, so that runs repeat
 set_thread_count 8
 
-# Slew and capacitance margin of the repairs here, in percent of the limit
-set slew_margin_pct 20
+# Slew and capacitance margin of the repairs here, in percent of the limit, unless the settings give another
+set slew_margin_pct [expr {[info exists route_slew_margin_pct] ? $route_slew_margin_pct : 20}]
 # Setup margin at global route, in ps: run 5 read -38.1 ps at global route and sign-off read -46.7 ps on its routed layout
 set route_setup_margin_ps 25
 

@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 # Keys in which a speed grade's description may differ from its release's
@@ -30,6 +31,30 @@ def differences(old, new, path=""):
     return [] if old == new else [path]
 
 
+DEPTH_SETTING = re.compile(r"^set vq_depth (\d+)\s*$", re.M)
+SOURCE_LINE = re.compile(r"^source (\S+)\s*$", re.M)
+DEPTH_DEFAULT = re.compile(r"\bparameter\s+int\s+VQ_DEPTH\s*=\s*(\d+)")
+
+
+def settings_depth(root, name, seen=()):
+    """The vq_depth that a settings file sets last, itself or through the files that it sources before"""
+    path = root + name
+    if name in seen:
+        sys.exit("design_copy: FAIL, %s sources itself" % path)
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit("design_copy: FAIL, cannot read %s: %s" % (path, error))
+    own = DEPTH_SETTING.findall(text)
+    if own:
+        return int(own[-1])
+    for source in SOURCE_LINE.findall(text):
+        found = settings_depth(root, source, seen + (name,))
+        if found is not None:
+            return found
+    return None
+
+
 def write_if_changed(settings, path):
     text = json.dumps(settings, indent=2)
     if os.path.exists(path) and open(path).read() == text:
@@ -49,8 +74,27 @@ def main():
     describe.add_argument("out", help="description naming files from the project's root")
     describe.add_argument("--changes", help="keys in which a speed grade differs from its release")
     describe.add_argument("--base", help="the release's description for sign-off, which the speed grade's follows")
+    depth = commands.add_parser("depth", help="set the default VQ_DEPTH of a copy's top to its settings' vq_depth")
+    depth.add_argument("root", help="copy tree, whose design.json names the settings and the top's file")
     args = parser.parse_args()
     root = args.root.rstrip("/") + "/"
+
+    # Give the copy's top the queue depth of the settings that its design description names
+    if args.command == "depth":
+        settings = json.load(open(root + "design.json"))
+        value = settings_depth(root, settings["flow"]["config"])
+        if value is None:
+            sys.exit("design_copy: FAIL, %s sets no vq_depth" % settings["flow"]["config"])
+        top = root + settings["files"][0]
+        text = open(top).read()
+        found = DEPTH_DEFAULT.findall(text)
+        if len(found) != 1:
+            sys.exit("design_copy: FAIL, %s has %d defaults of VQ_DEPTH, not one" % (top, len(found)))
+        with open(top, "w") as handle:
+            handle.write(DEPTH_DEFAULT.sub("parameter int VQ_DEPTH = %d" % value, text))
+        print("design_copy: %s takes VQ_DEPTH = %d from %s" % (settings["files"][0], value,
+                                                                settings["flow"]["config"]))
+        return 0
 
     # Give the copy the speed grade's keys
     if args.command == "merge":
