@@ -3,7 +3,8 @@
 source flow/settings.tcl
 
 # Threads
-set threads 8
+# Four, as the releases: run 22's placement at eight threads did not repeat byte for byte.
+set threads 4
 
 # Synthesis
 # The queue depth: make, synthesis and the copy's RTL default all take it from here.

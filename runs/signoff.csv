@@ -71,3 +71,21 @@ margao_vp_metal,setup_slack_ns,0.006021
 margao_vp_metal,synth_cells,45712
 margao_vp_metal,timed_endpoints,35004
 margao_vp_metal,wire_length_um,455347
+margao_vp_q24,bench_flush_latency_cycles,3
+margao_vp_q24,bench_lookups_per_kcycle,1000
+margao_vp_q24,bench_prediction_latency_cycles,4
+margao_vp_q24,bench_updates_per_kcycle,1000
+margao_vp_q24,bench_validations_per_kcycle,2000
+margao_vp_q24,cell_area_um2,7113.1
+margao_vp_q24,core_area_um2,16917.5
+margao_vp_q24,die_area_um2,17496
+margao_vp_q24,excepted_endpoints,1152
+margao_vp_q24,exceptions,14
+margao_vp_q24,hold_slack_ns,0.011385
+margao_vp_q24,max_delays_ns,1.25
+margao_vp_q24,period_ns,1.25
+margao_vp_q24,power_mw,35.3433
+margao_vp_q24,setup_slack_ns,0.024352
+margao_vp_q24,synth_cells,39651
+margao_vp_q24,timed_endpoints,29340
+margao_vp_q24,wire_length_um,366451
