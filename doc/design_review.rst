@@ -25,7 +25,10 @@ those inputs kept only about 54 ps at 1.111 ns. The placer put them a median of 
 the entries they feed, and the writeback input class rose to +89.9 ps after the clock tree (run 14) and +89.6 ps at
 sign-off (run 17), so no placement rule was added. The speed grade's design description differs from release
 1.2's in the period, the vector folder, the flow settings, the constraints and the root of its RTL files alone.
-The plan of its closure had the same review, which found R26 to R30.
+The plan of its closure had the same review, which found R26 to R30. The plan of the derivative with a 24-entry
+validation queue had the same review, which found R31 to R33; queue wrap and full at 24, queue IDs 24 to 31,
+flushes, resets, scan, BIST, outline and utilization, pins, bumps, channel capacity, run time and port timing held
+up in it.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +318,38 @@ The plan of its closure had the same review, which found R26 to R30.
        can occur.
      - ``make grade900-hazards`` (in ``make ci``) at depths 32 and 24: every count above zero, and the clear,
        high 207 times a depth, never met an entry. The assertion fails on a clear at commit.
+   * - R31
+     - The Makefile took ``VQ_DEPTH`` from ``flow/settings.tcl`` alone and synthesis elaborates with
+       ``-G VQ_DEPTH``, so a copy whose RTL default is 24 would have been synthesized at 32: about 58%
+       utilization on the 162 x 108 um outline, and ``equiv``, ``rtl`` and ``gatesim`` comparing a 32-deep
+       netlist with 24-deep RTL and vectors.
+     - High
+     - The depth is one setting, ``vq_depth`` of the settings that the design description names, read by make
+       and synthesis; the copy's RTL default takes it; a check before the floorplan stops the flow when the
+       netlist's depth differs from the RTL's; make shows releases 1.0 to 1.2 and 2.0 unchanged.
+     - The derivative's synthesis by unit beside release 1.2's (:doc:`plan`, section *Synthesis*: 39,651 cells,
+       6,564 flops, ``u_vq`` 18,242 cells, run 21). ``make q24-depth-check`` (in ``make ci``) passes the
+       derivative's netlist and stops release 1.2's 32-deep one. In run 23, ``make signoff`` from a fresh
+       clone, releases 1.0 to 1.2 equalled their digests and release 2.0's database and netlist run 19's.
+   * - R32
+     - In a 6.102 um channel the 3 um keep-outs in front of both pin edges cover the whole channel, so holding
+       cells out of that band or thinning the channel straps would take the macro clock buffers off their M5
+       strap pairs, which read 2.20% on VDD at 800 MHz against 1.45% on them.
+     - High
+     - Each macro clock buffer stays centred on a full-height M5 strap pair in its channel and no channel strap
+       is thinned or cut; tracks are freed below the row and over the macros if the channels overflow; the grid
+       is judged before detailed routing by the calibrated drop analysis against 2.3%.
+     - ``macro_clock_buffer_on_straps`` in ``q24/settings.tcl`` (the clock-tree stage stops when a channel has
+       no full-height pair). Run 21's global route of the clock-tree database: no overflow on any layer, the
+       channels within their tracks (runs/13_release30.rst). ``make q24-drop-check`` on that database before
+       detailed routing: 1.29% on VDD and 1.26% on VSS at 34.83 mW, worst at a wire buffer's rail and at
+       ``clkbuf_macro_0``. Sign-off's ``ir`` on the routed design (runs 22 and 23): 1.22% and 1.19%
+       at 35.34 mW, at the same two instances.
+   * - R33
+     - The spare tiling of at most 25 um below the macro row gives 7 x 3 = 21 groups on this outline, not the
+       plan's 28.
+     - Medium
+     - The derivative plans 21 groups at release 1.1's density and masters, and the spare table and
+       integration notes give 21.
+     - The placement log of run 21: 7 x 3 spare groups on tiles of 22.83 x 23.74 um. The hand-off's spare
+       table on run 23's database: 21 groups, 231 cells, all free. Releases 1.1 and 2.0 unchanged in run 23.

@@ -7,6 +7,34 @@ of the 16 cores. This page lists what you need to place it, connect it and time 
 Releases
 --------
 
+Release 3.0 is the area derivative ``margao_vp_q24``: release 1.2's function with a 24-entry validation queue, at
+800 MHz, on its own smaller outline. It is a new implementation from synthesis to GDS, for cores that keep at most
+23 predictions in flight. What is the same as release 1.2:
+
+- The 401 ports with their names and widths (every queue ID stays 5 bits), the pin order (``margao_vp.pins`` is the
+  same file) and the edges: the register port, ``cfg_clk``, ``cfg_rst_n`` and the scan pins on the north edge,
+  everything else on the south edge in the same order.
+- The function cycle for cycle as release 1.2 behaves at depth 24, ``ID`` = 0x4D560003, the register map, the
+  latencies (4 and 3 cycles), scan (16 chains) and BIST, the clocks (``clk`` 1.25 ns, ``cfg_clk`` 10 ns), the
+  port budgets and the bump rule (50 um pitch from (25, 25) um, VDD where i + j is even).
+
+What differs:
+
+- The outline is 162.000 x 108.000 um (17,496 um\ :sup:`2`, against 171.936 x 114.480 um), so every pin stands
+  at another place along its edge, and the block has six bumps over it, VDD at (25, 25), (125, 25) and (75, 75)
+  um and VSS at (75, 25), (25, 75) and (125, 75) um. Take the pin places from the derivative's LEF, not from
+  release 1.2's.
+- ``VQ_DEPTH`` (0x0C) reads 24. At most 23 predictions are in flight: a lookup is not tracked while the queue
+  holds 23 entries, and ``STATUS``\ [5:0] never exceeds 23. Queue IDs run from 0 to 23.
+- The core must never send a queue ID of 24 to 31 on ``wb0_qid``, ``wb1_qid`` or ``bfl_qid``. The block drops
+  such a result silently and ignores such a branch flush as one beyond the tail, so the result is lost and the
+  branch repairs neither the queue nor the history (:doc:`interface`, section *The 24-entry derivative*).
+- Timing views, netlist, SPEF, GDS, LEF and hand-off constraints are the derivative's own (``make q24-handoff``
+  writes them to ``build/handoff_q24``), and so are the power at the peak workload and the IR report
+  (35.34 mW at the peak workload, 21.23 mW of it in the macros; drop 1.22% on VDD and 1.19% on VSS).
+- ``spares.tsv`` lists the derivative's 21 spare groups (7 by 3 tiles below the macro row) with release 1.1's
+  masters, all free.
+
 Release 2.0 is the 900 MHz speed grade, ``margao_vp_900``. It has release 1.2's function at a core clock of
 1.111 ns in the same footprint. It is a new implementation, not an ECO, and drops into the place of the 800 MHz
 block. It keeps:

@@ -365,7 +365,7 @@ deck's widest, in which three of every five straps are VDD. No VDD bump lies nea
 while two VSS bumps do, so VDD gets the larger share. Leaving out M2 rails gives about 12% of M2 back to signals. The package bumps sit on a 50 um pitch, VDD and
 VSS alternating, with the first 25 um in from the lower-left corner. Each bump feeds its own rail's M9 straps
 within 8 um of its centre. The static drop limit is 2.4% at the workload power, which is the specification's
-3% at 1.25 times that power. The release run 9 read 2.20% VDD, 2.17% VSSPLAN at 36.65 mW.
+3% at 1.25 times that power. The release run 9 read 2.20% VDD, 2.17% VSS at 36.65 mW.
 
 Sizes
 -----
@@ -618,3 +618,142 @@ SLVT                         far below 25%            4.8% of cells
 
 The clock-gate enables miss their aim by 0.1 ps. Their worst path runs from the tail through a writeback's
 in-flight check and write decode to an entry's result clock gate.
+
+Derivative with a 24-entry validation queue
+-------------------------------------------
+
+``margao_vp_q24`` is an area derivative for cores that keep fewer predictions in flight. The specification
+accepts a validation queue of 24 to 32 entries and names the depth as what moves the area most. The derivative
+is release 1.2's function at ``VQ_DEPTH`` = 24 and 800 MHz, a new implementation from synthesis to GDS on its own
+smaller outline, released as 3.0. Releases 1.0 to 2.0 stay as they are. Its targets are release 1.0's, with the
+size and the outline its own:
+
+=============================== ====================================================================
+Core clock                      ``clk`` 1.25 ns in ``func`` at SS; ``cfg_clk`` 10 ns, asynchronous
+Scan shift                      Both clocks at 10 ns in ``shift``
+Ports, macros, supply, layers   Release 1.0's port budgets, 1.5 mW a macro, 2.4% drop a rail at the
+                                workload power, signals on M1 to M7, M8 and M9 for supply
+Size                            At most 80,000 cells (twice an estimate of 40,000)
+Outline                         At most 17,500 um\ :sup:`2`
+=============================== ====================================================================
+
+The limits are ``signoff/margao_vp_q24.limits.toml`` and the configuration ``signoff/margao_vp_q24.toml``.
+
+One depth setting
+~~~~~~~~~~~~~~~~~
+
+The depth is the ``vq_depth`` of the settings that the design description names. The Makefile takes it from
+those settings (or from ``flow/settings.tcl`` when they do not set it again) and passes it to synthesis, which
+elaborates the top with ``-G VQ_DEPTH``. The derivative's copy of the sources takes the same value as the top's
+parameter default (``scripts/design_copy.py depth``), so that the bench's generators, which read that default,
+``rtl``, ``equiv`` and ``gatesim`` see the synthesized design. Before the floorplan,
+``flow/scripts/check_depth.py`` counts the queue entries that the netlist names and stops the flow unless they
+equal the RTL default and the settings. ``make q24-depth-check`` (in ``make ci``) runs it on the derivative's
+netlist and then on release 1.2's 32-deep netlist, where it must fail.
+
+Build tree
+~~~~~~~~~~
+
+The derivative is built in ``build/q24/src``, a copy of release 1.2's sources (both ECO patches applied) with a
+build folder of its own, as the speed grade is. ``make q24-sources`` writes the copy, and ``make q24-synth`` to
+``make q24-finish`` run one stage of the flow in it. Only the files of ``q24/`` differ:
+
+================================== =================================================================
+``q24/settings.tcl``               Sources ``flow/settings.tcl`` and sets ``vq_depth`` 24, the fixed
+                                   die size, the bumps file, the spare groups after global placement,
+                                   the macro clock buffers on the channels' straps, the slew margin
+                                   at global route and the repair stage after routing
+``q24/constraints/*.sdc``          The 800 MHz constraints
+``q24/design_changes.json``        The ``flow`` key of the design description
+================================== =================================================================
+
+No RTL patch is needed (``q24/rtl.patch`` would be applied after release 1.2's patches and may change ``rtl/``
+alone). The description for sign-off, ``build/q24/design.json``, is release 1.2's with the flow settings and
+constraints, the copy's files and its vectors, which the locked generators make at depth 24.
+
+Synthesis
+~~~~~~~~~
+
+The flow's synthesis of release 1.2's sources at depth 24 (run 21) against release 1.2's at 32:
+
+============== ================= ================= ======================
+Unit           Cells 24 (32)     Flops 24 (32)     Area um\ :sup:`2` 24 (32)
+============== ================= ================= ======================
+``u_vq``       18,242 (23,633)   4,375 (5,783)     2,871.5 (3,776.5)
+``u_select``   8,393 (8,355)     1,109 (1,109)     1,030.3 (1,027.0)
+``u_hash``     6,423 (6,347)     264 (264)         712.5 (704.5)
+``u_update``   2,854 (3,694)     193 (193)         371.7 (475.6)
+``u_regs``     1,302 (1,318)     215 (215)         172.8 (175.3)
+``u_bist``     1,286 (1,277)     28 (28)           127.1 (128.0)
+top and rest   1,151 (1,088)     380 (380)         180.0 (173.1)
+Total          39,651 (45,712)   6,564 (7,972)     5,465.8 (6,460.0)
+============== ================= ================= ======================
+
+With the 14 macros that is 39,665 instances. Once placement removes the synthesis buffers, the cells cover
+5,108.0 um\ :sup:`2`.
+
+Floorplan
+~~~~~~~~~
+
+At 52% of cells, taps and macros over the core, on a 1.5:1 rectangle with the 1.08 um core margin, the outline
+is 162.000 x 108.000 um (17,496 um\ :sup:`2`, 11.1% less than 19,683 um\ :sup:`2`). ``die_size`` fixes it. The 14
+macros keep the one row along the north edge, in the same order and pairing; the row is 117.04 um of macros over
+the 159.84 um core, so the seven channels in front of the paired pin edges are 6.102 um wide, and the 3 um soft
+keep-outs in front of both pin edges cover each channel. About 71 um of height remains below the row. The 401
+pins keep the pin order file and edges, spread over the new width between the M5 straps. The grid is release
+1.0's, laid from the new outline: six bumps, VDD at (25, 25), (125, 25) and (75, 75) and VSS at (75, 25),
+(25, 75) and (125, 75), each feeding its own rail's M9 straps within 8 um (``signoff/margao_vp_q24.bumps.toml``,
+which the floorplan writes and make compares).
+
+The spare tiling of at most 25 um below the macro row gives 7 columns over 159.84 um and 3 rows over 71.2 um:
+21 groups (231 cells) at release 1.1's density and with its masters.
+
+Channels and supply
+~~~~~~~~~~~~~~~~~~~
+
+Each macro clock buffer stands centred on a full-height M5 strap pair in its channel
+(``macro_clock_buffer_on_straps``), and no channel strap is thinned or cut. If the channels had overflowed at
+global route, tracks would have been freed by placing the BIST muxes and hold buffers below the row and by
+routing over the macros on M6 and M7; they did not (below).
+
+The grid is judged before detailed routing by the calibrated drop analysis: the floorplan stage's analysis on
+the clock-tree database's placement, with its instances' powers at sign-off's 0.7 V (``make q24-power``,
+``make q24-drop-check``). Sign-off's power check needs a routed database; on the clock-tree database it
+simulates the workload on its netlist and then stops at extraction. ``scripts/placed_power.tcl`` takes that
+activity and times the database at the typical corner with wires estimated from the placement. Sign-off's
+``ir`` on the routed design is the final judge.
+
+Timing
+~~~~~~
+
+The queue's compare fan-out drops from 32 to 24 entries and the logic area by about 11%. The aims are the speed
+grade's at 800 MHz: every class of the margin table at least +10 ps at SS in ``func`` after sign-off's
+extraction, hold at least +10 ps at FF, and SLVT far below 25%. Clock tree, repair and ECO stage are release
+1.0's with the speed grade's improvements that apply at 800 MHz: the macro clock buffers on the channels' strap
+pairs and release 1.1's repair rounds after routing (``eco_stage repair``, hold repaired to 12 ps, rounds while
+it reads under 10 ps). The macro clock buffers keep the leaf buffer's master, as at 800 MHz.
+
+Result
+~~~~~~
+
+Run 22 built the derivative in the working build and signed it off; run 23, release 3.0's ``make signoff`` from
+a fresh clone of bd85174, gave the same netlist and GDS byte for byte, and ``signoff run --release`` passed on its
+layout with the same figures (runs/13_release30.rst):
+
+============================ ======================== ==================================================
+Figure                       Aim                      Run 23 at sign-off
+============================ ======================== ==================================================
+Setup at SS, ``func``        every class +10 ps       +24.4 ps every path; lowest class +32.6 ps (L2
+                                                      select and out of the macros, est.)
+Hold at FF                   +10 ps                   +11.4 ps
+Drop at 35.34 mW             2.3% a rail              1.22% VDD, 1.19% VSS; before detailed routing the
+                                                      calibrated analysis read 1.29% and 1.26% (run 21)
+SLVT                         far below 25%            2.45% of 46,991 cells
+Utilization                  52 +- 2% at floorplan    52.87% at floorplan, 64.72% after routing
+============================ ======================== ==================================================
+
+The global route of the clock-tree database had no overflow, so no BIST mux or hold buffer was moved out of the
+channels and no route was sent over the macros. In run 21 the ECO stage's reroute of a wire buffer and a resized
+cell beside the macro row left shorts against kept wires; the 35% slew margin at global route
+(``route_slew_margin_pct``) leaves the ECO stage nothing to mend, and it kept the routed database in runs 22 and
+23.

@@ -1,10 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow at full size (VQ_DEPTH 32, 14 macros). Setup slack is at SS (0.63 V, 100 C) with
-5% OCV and 35 ps of uncertainty, hold at FF. Area is standard-cell area after the stage. A dash means the stage
-did not produce the figure. The records below the table give the cause and fix of each run that decided
-something.
+Each row is one run of the flow at full size (VQ_DEPTH 32, 14 macros; VQ_DEPTH 24 for the derivative from run
+21). Setup slack is at SS (0.63 V, 100 C) with 5% OCV and 35 ps of uncertainty, hold at FF. Area is standard-cell
+area after the stage. A dash means the stage did not produce the figure. The records below the table give the
+cause and fix of each run that decided something.
 
 ===== ========= ============== ========= ========== ======== ========== ====== ========= ================
 Run   Commit    Stage reached  WNS (ps)  TNS (ps)   Hold     Overflow   DRC    Cells     Record
@@ -35,6 +35,11 @@ Run   Commit    Stage reached  WNS (ps)  TNS (ps)   Hold     Overflow   DRC    C
                 900
 20    73ebc5b   1.0, 900 clock -          -          -        -          -      -         `release 2.0`_
                 tree
+21    7acf64f   q24 route      -11.0      -11.0      +9.5     0          0      -         `release 3.0`_
+22    7acf64f   q24 route, ECO +24.4      0          +11.4    0          0      46,991    `release 3.0`_
+23    bd85174   1.0 to 1.2,    +24.4      0          +11.4    0          0      46,991    `release 3.0`_
+                900, q24
+24    bd85174   q24 route, ECO +24.4      0          +11.4    0          0      46,991    `release 3.0`_
 ===== ========= ============== ========= ========== ======== ========== ====== ========= ================
 
 The cell counts of runs 1 and 2 are synthesized counts, and those of runs 3 and 4 are after placement and after
@@ -61,7 +66,15 @@ its release databases and GDS equal runs 9, 10 and 11 and its speed grade equals
 gives the speed grade's figures (release 1.2's are run 11's: +6.0 ps, +8.3 ps, 54,904 cells). Run 20 rebuilt, in
 run 19's clone, the two clock-tree stages whose script a later commit changed; both databases equalled run 19's
 byte for byte, so no later stage ran and the figures stand. The cell column of runs 17 and 19 is the flow's count of
-LEF class CORE cells; sign-off's placed count, 55,997, also holds 29 TIEHIx1 and 28 TIELOx1 cells.
+LEF class CORE cells; sign-off's placed count, 55,997, also holds 29 TIEHIx1 and 28 TIELOx1 cells. Runs 21 to 23
+build the derivative with a 24-entry validation queue, ``margao_vp_q24``, on its 162 x 108 um outline. Run 21
+reached detailed routing and its ECO stage was stopped on reroute shorts; its figures are the flow's after
+detailed routing. Run 22, with a slew margin of 35% at global route, is signed off (SIGNOFF PASS); its figures are
+sign-off's and its cell column sign-off's placed count. Both ran at eight threads: run 21 on the files of 7acf64f
+without the slew margin, run 22 on 7acf64f. Run 23 is release 3.0: ``make -j3 signoff`` from a fresh clone of
+bd85174 built all five configurations and signed each off; its release databases and GDS equal runs 9, 10 and 11
+and its speed grade run 19, so its row gives the derivative's figures. Run 24 rebuilt the derivative at four
+threads in the working build beside run 23, with a final database equal to run 23's byte for byte.
 
 .. _placement: 01_placement.rst
 .. _global route: 02_global_route.rst
@@ -74,6 +87,7 @@ LEF class CORE cells; sign-off's placed count, 55,997, also holds 29 TIEHIx1 and
 .. _speed baseline: 10_speed_baseline.rst
 .. _speed closure: 11_speed_closure.rst
 .. _release 2.0: 12_release20.rst
+.. _release 3.0: 13_release30.rst
 
 Floorplan-time static drop, with an estimated 50 mW (21 mW in the macros): see `03_floorplan_ir.rst`_.
 
