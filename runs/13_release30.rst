@@ -4,7 +4,7 @@ Release 3.0: the derivative with a 24-entry validation queue
 ``margao_vp_q24`` is release 1.2's function at ``VQ_DEPTH`` = 24 and 800 MHz, a new implementation on its own
 162.000 x 108.000 um outline (doc/plan.rst, section *Derivative with a 24-entry validation queue*). Runs 21 and 22
 built it in the working build folder; run 23 is release 3.0's ``make signoff`` of all five configurations from a
-fresh clone.
+fresh clone, and run 24 a second build of the derivative beside it.
 
 Run 21: first build, judged at global route
 -------------------------------------------
@@ -98,7 +98,8 @@ control output after the resets in the staggered and joint orders).
 
 A second placement of run 22's floorplan in a scratch copy, at the same eight threads, gave a different
 ``3_5_place.odb`` (the floorplan databases were equal byte for byte), so the derivative takes the releases' four
-threads from commit bd85174 on; runs 21 and 22 are not repeatable byte for byte.
+threads from commit bd85174 on; run 22 is not repeatable byte for byte. Run 21's clock-tree database, also
+at eight threads, proved equal to run 23's (below), so the thread count is not shown to be the cause.
 
 Run 23: release 3.0, all five configurations from a fresh clone
 ---------------------------------------------------------------

@@ -66,7 +66,7 @@ its release databases and GDS equal runs 9, 10 and 11 and its speed grade equals
 gives the speed grade's figures (release 1.2's are run 11's: +6.0 ps, +8.3 ps, 54,904 cells). Run 20 rebuilt, in
 run 19's clone, the two clock-tree stages whose script a later commit changed; both databases equalled run 19's
 byte for byte, so no later stage ran and the figures stand. The cell column of runs 17 and 19 is the flow's count of
-LEF class CORE cells; sign-off's placed count, 55,997, also holds 29 TIEHIx1 and 28 TIELOx1 cells. Runs 21 to 23
+LEF class CORE cells; sign-off's placed count, 55,997, also holds 29 TIEHIx1 and 28 TIELOx1 cells. Runs 21 to 24
 build the derivative with a 24-entry validation queue, ``margao_vp_q24``, on its 162 x 108 um outline. Run 21
 reached detailed routing and its ECO stage was stopped on reroute shorts; its figures are the flow's after
 detailed routing. Run 22, with a slew margin of 35% at global route, is signed off (SIGNOFF PASS); its figures are
