@@ -114,8 +114,8 @@ Cycle        Work
 In W1 a result is accepted when its entry is in flight and has not been written back yet. A result for an
 entry that is not in flight is dropped silently, since it may belong to an instruction that a flush squashed
 while the result was on its way. A result for an entry that has already been written back is dropped and sets
-``ERR.WB_DONE``. When both ports name one entry in one cycle, port 0 is accepted and port 1 is dropped and sets
-``ERR.WB_SAME``.
+``ERR.WB_DONE``. When both ports name one entry in flight, port 1 is dropped and sets ``ERR.WB_SAME``, and port 0
+is handled as if it were alone. When that entry is not in flight, both are dropped silently.
 
 The prediction is wrong when the result differs from the stored prediction in any bit. A wrong prediction for
 which ``pred_valid`` was high (a used prediction) raises a value flush in W2 if its entry is still in flight
@@ -135,7 +135,9 @@ count that includes the bits of its own cycle. The history is a 256-bit shift re
 position 0. Accepting *k* bits shifts it up by *k*. A rewind to a target count *t* shifts it down by
 *r* = (*c* - *t*) mod 256, where *c* is the current count, and fills the top with zeros. Repair is therefore
 exact when the bits still held reach back far enough. After several rewinds in succession the window can hold
-fewer than 128 true bits, and every position beyond them reads zero. The reference model does the same.
+fewer than 128 true bits, and every position beyond them reads zero. A flush that comes 256 or more accepted bits
+after its target count rewinds by that number modulo 256 and leaves wrong-path bits in the window. The
+reference model does the same.
 
 A branch flush presented in cycle *b* names the first squashed queue entry in ``bfl_qid`` (the tail as the core
 sees it when none is squashed), the history count just after the mispredicted branch in ``bfl_hcount``, and the
@@ -204,8 +206,8 @@ Meeting                                     Outcome
 Lookup read and commit write of one entry   The read at the end of cycle *p* + 1 returns the old content
                                             when the write lands at the same edge or later. The lookup is
                                             then marked stale as :doc:`plan` describes.
-Two writebacks in one cycle                 Both are compared. One entry on both ports: port 0 wins,
-                                            ``ERR.WB_SAME``.
+Two writebacks in one cycle                 Both are compared. One entry in flight on both ports: port 1
+                                            dropped with ``ERR.WB_SAME``, port 0 as if alone.
 Writeback and flush in one cycle            A result whose entry is not in flight in its W1 cycle is dropped
                                             there, and one whose entry is squashed at the end of W1 is
                                             dropped in W2.
@@ -218,9 +220,9 @@ Commit and branch flush of the head         Not allowed: the core never commits 
                                             The outcome is unspecified.
 Queue full                                  The lookup is not tracked and gets no prediction.
 Lookup and allocation in a flush cycle      As in the table under *Flushes*.
-BIST start during traffic                   Refused unless ``TRACK_EN`` and ``PRED_EN`` are 0 and the queue is
-                                            empty in the cycle of the write. A refusal sets
-                                            ``ERR.BIST_REFUSED`` and starts nothing.
+BIST start during traffic                   Refused unless ``TRACK_EN`` and ``PRED_EN`` are 0, the queue is
+                                            empty and ``STATUS``\ [7:6] reads 0 in the cycle of the write.
+                                            A refusal sets ``ERR.BIST_REFUSED`` and starts nothing.
 Register write and traffic                  A write takes effect at the end of the core cycle in which it
                                             is performed. For lookups or commits near that cycle the order
                                             is free, so change enables with the core idle. A ``CTRL`` write
@@ -233,18 +235,19 @@ Register write and traffic                  A write takes effect at the end of t
                                             changed with the core idle as above.
 Register access during a core reset         Held and performed once after the reset, if not performed
                                             before it. Never performed twice.
-Register access during a register-port      May or may not be performed, and never twice. ``cfg_ack`` does
-reset                                       not pulse for it.
+Register access during a register-port      May or may not be performed. ``cfg_ack`` can pulse for it only in
+reset                                       *a* + 1 and *a* + 2. A request still high in *r* + 2 is a new
+                                            transfer.
 =========================================== ===============================================================
 
 Register port
 -------------
 
 The register port is a four-phase request and acknowledge on ``cfg_clk``. The requester raises ``cfg_req``
-with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all four until ``cfg_ack`` is high. ``cfg_ack`` is
-high for exactly one ``cfg_clk`` cycle for every transfer, with the read data on ``cfg_rdata`` (zero for a
-write). After ``cfg_ack`` the requester may keep ``cfg_req`` high for the next transfer, which starts once the
-port is idle again. A transfer takes about five ``cfg_clk`` cycles.
+with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all four until ``cfg_ack`` is high or a register-port
+reset ends the transfer. ``cfg_ack`` is high for exactly one ``cfg_clk`` cycle for every transfer, with the read
+data on ``cfg_rdata`` (zero for a write). After ``cfg_ack`` the requester may keep ``cfg_req`` high for the next
+transfer, which starts once the port is idle again. A transfer takes about five ``cfg_clk`` cycles.
 
 Inside, the port captures the request into hold registers that are not reset and raises a request level. Two
 flops synchronize it into ``clk``, where the access is performed once and an acknowledge level is raised with
@@ -267,8 +270,9 @@ Address Name            Access Reset        Fields
                                             probability 2\ :sup:`-P` from confidence *k* to *k* + 1
 0x03    ``LFSR``        RW     0x0000ACE1   [15:0] the LFSR state. A write loads it, and a write of zero
                                             loads 0x0001.
-0x04    ``BIST``        RW     0x00000000   [0] ``START`` (write 1; reads 0), [1] ``BUSY`` (RO),
-                                            [2] ``DONE`` (RO), [3] ``FAIL`` (RO, any macro failed)
+0x04    ``BIST``        RW     0x00000000   [0] ``START`` (write 1; reads 0), [1] ``BUSY`` (RO, as
+                                            ``STATUS.BIST_BUSY``), [2] ``DONE`` (RO), [3] ``FAIL`` (RO,
+                                            any macro failed)
 0x05    ``BIST_FAIL``   RO     0x00000000   [13:0] one bit per macro, see :doc:`plan`
 0x06    ``ERR``         W1C    0x00000000   [0] ``WB_DONE``, [1] ``WB_SAME``, [2] ``CMT_EMPTY``,
                                             [3] ``CMT_NOT_DONE``, [4] ``BIST_REFUSED``,
@@ -410,13 +414,15 @@ Core reset
 samples ``rst_n`` low, and cycle *r* the first cycle whose ending edge samples it high again.
 
 - The core reset acts in cycles *a* + 2 to *r* + 1: every core register takes its reset value at the end of
-  each of those cycles, and no table is written in them. Work that completes by the end of cycle *a* + 1 stands,
-  such as a table write that lands at that edge or a register access performed in that cycle. Everything still
-  in flight at the end of cycle *a* + 2 is lost. Outputs in cycles *a* + 1 and *a* + 2 are those of normal
-  operation, and every core output is low from cycle *a* + 3 until the block answers new work.
-- Inputs presented in cycles *a* + 1 to *r* + 1 have no effect. Inputs are accepted again from cycle *r* + 2.
+  each of those cycles, and no value table is written in them. Work that completes by the end of cycle *a* + 1
+  stands, such as a table write that lands at that edge or a register access performed in that cycle.
+  Everything still in flight at the end of cycle *a* + 2 is lost. Outputs in cycles *a* + 1 and *a* + 2 are
+  those of normal operation, and every core output is low from cycle *a* + 3 until the block answers new work.
+- Inputs presented in cycles *a* + 1 to *r* + 1 have no effect, except that ``bfl_valid`` in cycle *a* + 1 still
+  masks the prediction outputs of cycle *a* + 2. Inputs are accepted again from cycle *r* + 2.
 - The core reset clears the queue, the pipelines, the history and its count, the base confidence, the LFSR,
-  every register of the map and the error flags. It keeps the value tables, which are not cleared.
+  every register of the map and the error flags, and sets the head and tail to entry 0, so the first tracked
+  lookup gets queue ID 0. It keeps the value tables, which are not cleared.
 - The metadata tables are cleared by the table initialization in cycles *r* + 2 to *r* + 65. Lookups presented
   in cycles *r* + 2 to *r* + 64 are accepted, and their outcome bits enter the history, but they are not
   tracked. The first lookup that can be tracked is presented in cycle *r* + 65.
@@ -431,10 +437,11 @@ Register port reset
 cycle *a* the first whose ending edge samples ``cfg_rst_n`` low and cycle *r* the first whose ending edge
 samples it high again, the reset acts in cycles *a* + 2 to *r* + 1. The port's state, its request level,
 ``cfg_ack`` and ``cfg_rdata`` take their reset values at the end of each of those cycles, ``cfg_req`` is not
-taken in those cycles, and a request is taken again from cycle *r* + 2. The hold registers keep
-their contents. The core and its registers
-are not affected. A transfer under way may or may not be performed and is never performed twice. Its
-``cfg_ack`` can still appear in cycles *a* + 1 and *a* + 2, before the reset acts, and never later.
+taken in those cycles, and a request is taken again from cycle *r* + 2. The hold registers keep their contents.
+The core and its registers are not affected. A transfer under way ends with the reset. It may or may not have
+been performed, and its ``cfg_ack`` can appear in cycles *a* + 1 and *a* + 2 and never later. Drop ``cfg_req``
+by cycle *r* + 1, because a request that is high in cycle *r* + 2 is a new transfer, so a write held through the
+reset is performed again.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~

@@ -277,9 +277,11 @@ rows 0 to 63 only):
 
 with all-zero and all-one 64-bit words and every mask bit set. In an element with a read and a write, both are
 issued to the same row in the same cycle, and the read returns the old data. Each element takes 128 cycles,
-and each read is compared one cycle later. A started BIST is busy for 769 cycles and then runs the
-initialization, which clears the base confidence in its first cycle and the 64 metadata rows in 64 cycles.
-``DONE`` rises when the initialization ends. A macro that returned a wrong word sets its bit in ``BIST_FAIL``:
+and each read is compared one cycle later. A BIST whose ``START`` is performed in cycle *t* is busy in cycles
+*t* + 1 to *t* + 769 and initializes in *t* + 770 to *t* + 833, and ``DONE`` reads 1 from *t* + 834. The
+initialization clears the base confidence in its first cycle and the 64 metadata rows in 64 cycles. A BIST
+changes only the macros, the base confidence, ``BIST`` and ``BIST_FAIL``. A macro that returned a wrong word
+sets its bit in ``BIST_FAIL``:
 
 ====== ======================================================================================
 Bits   Macros
@@ -290,9 +292,10 @@ Bits   Macros
 10-13  ``u_t1_meta`` to ``u_t4_meta``
 ====== ======================================================================================
 
-BIST starts only with ``TRACK_EN`` and ``PRED_EN`` at 0 and the queue empty. No lookup is tracked while BIST or
-the initialization runs. Both ignore ``TABLE_DIS``, so the macros of a disabled table are tested and its metadata
-rows are cleared like the others. The macro input muxes sit in front of each macro's pins.
+BIST starts only with ``TRACK_EN`` and ``PRED_EN`` at 0, the queue empty and ``STATUS``\ [7:6] reading 0 in the
+cycle of the write. No lookup is tracked while BIST or the initialization runs. Both ignore ``TABLE_DIS``, so the
+macros of a disabled table are tested and its metadata rows are cleared like the others. The macro input muxes
+sit in front of each macro's pins.
 
 Register port crossing
 ----------------------
@@ -330,8 +333,9 @@ ack_out         ack_level and not *core_reset*
 *perform*. A transfer thus takes two edges into ``clk``, one to perform, one for ack_out, and two back into
 ``cfg_clk``. Because ack_level and read_data are not reset, a core reset neither repeats a performed access nor
 loses its read data, and ``cfg_ack`` for it follows once ack_out returns after the reset. A register-port reset
-drops the request level, so the access is performed at most once, and the ``cfg_clk`` side waits for the
-acknowledge to fall before it takes the next request.
+drops the request level, and the ``cfg_clk`` side waits for the acknowledge to fall before it takes the next
+request. The access is therefore performed at most once, since the requester drops ``cfg_req`` as
+:doc:`interface` requires.
 
 ``ERR.CTRL_BUSY`` (release 1.2) is set at the end of a cycle in which a ``CTRL`` write is performed and the core
 is not idle. The core is idle when the L1 pin register ``lkp_valid_q``, ``l2_valid``, ``l3_valid``, the C1 pin
@@ -408,7 +412,7 @@ Timing budget
 -------------
 
 At the slow corner a register-to-register path has about 1,050 ps for logic and wire after 35 ps of
-uncertainty, 5% derate, clock-to-output, setup and the scan mux. Inputs leave 625 ps (500 ps for outcome
+uncertainty, 5% derate, clock-to-output, setup and the scan mux. Inputs leave 625 ps (750 ps for outcome
 bits) and outputs need 500 to 550 ps outside, so every port is registered close to its pin. L2 spends about
 240 ps in the macro with its 10% derate, and the rest goes on the slot mux, compare, priority, select fan-out
 and wire. The macro clock pins hang on the register tree, so that they are not clocked earlier than their
