@@ -472,9 +472,8 @@ bench's random runs, which send queue IDs of 24 to 31, check against the referen
 - A lookup is tracked only while the queue holds fewer than 23 entries, so at most 23 predictions are in flight
   (31 at depth 32). ``STATUS``\ [5:0] never exceeds 23.
 - A result on ``wb0`` or ``wb1`` whose queue ID is 24 to 31 names no entry. It is never in flight, so W1 drops it
-  silently, as a result for an entry that is not in flight: no entry is written or compared, no value flush
-  follows, and neither ``ERR.WB_DONE`` nor ``ERR.WB_SAME`` is set, also when both ports carry the same such ID in
-  one cycle. A result on the other port in the same cycle is handled as if it were alone.
+  silently as under *Writeback and value flush*, also when both ports carry it: no entry is written or compared,
+  no value flush follows and no ``ERR`` bit is set.
 - A branch flush whose ``bfl_qid`` is 24 to 31 lies beyond the tail and is ignored as such a flush is at depth
   32: the tail, the entries and the history count stand, and it never covers a value flush. As for every branch
   flush, ``bfl_valid`` still discards the work under way of the table under *Flushes*: lookups presented in
